@@ -2,6 +2,7 @@
 
 kind = "block"
 kit = "asap7"
+# cells is a ceiling on synthesis at twice the estimate of 12,000, not the planned size
 cells = 24000
 
 [limits]
@@ -82,3 +83,8 @@ min = 124
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# 3:2 outline around four slices at 52% utilization, 15 um edge strips and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 130000

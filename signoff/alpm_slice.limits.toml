@@ -2,6 +2,7 @@
 
 kind = "block"
 kit = "asap7"
+# cells is a ceiling on synthesis at twice the estimate of 23,000, not the planned size
 cells = 46000
 
 [limits]
@@ -25,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at the specification's 52% utilization of the routed slice's cell and SRAM area, with one point of tolerance
+[[goal]]
+figure = "die_area_um2"
+max = 15900
