@@ -7,8 +7,9 @@ SYNTH_SUMMARY := grep -E 'FLOW-04[0126]|^(cells|registers|area|worst slack|total
 # A constraint that synthesis can't apply is only a warning there, so the log is searched for it.
 SYNTH_REFUSED := SDC-002
 
-# Layout stages: the router runs an OpenROAD Tcl script and exits.
-PNR := laypnr -exit
+# Layout stages: the router runs an OpenROAD Tcl script and exits. Its own
+# settings beyond OpenROAD's commands are in router_settings.tcl.
+PNR := ROUTER_SETTINGS=tools/router_settings.tcl laypnr -exit
 
 # Pictures come from OpenROAD, since the router draws none.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
