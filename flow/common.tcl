@@ -14,6 +14,14 @@ set vt_suffix {LVT L RVT R SLVT SL}
 # DFFHQx4 has no scan twin. The small *xp* cells are the platform's own congestion bar.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Settings of the router beyond OpenROAD's commands, where the tool set has any.
+# The database keeps them, so the floorplan stages apply them once.
+proc apply_router_settings {} {
+  if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(ROUTER_SETTINGS)]
+  }
+}
+
 proc read_physical_libraries {} {
   global platform vt_list vt_suffix
   read_lef $platform/lef/asap7_tech_1x_201209.lef

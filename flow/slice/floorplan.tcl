@@ -6,6 +6,7 @@ read_physical_libraries
 read_timing_libraries
 read_verilog $::env(NETLIST)
 link_design alpm_slice
+apply_router_settings
 set_dont_use $dont_use_cells
 
 # Scan flip-flops
@@ -14,9 +15,12 @@ replace_scan_flops scan_en
 read_constraints $::env(SDC)
 
 # Core size
-# The core is sized from the netlist with its scan flops, so taps, repair
-# buffers and the clock tree come on top of the 52%.
+# The core is sized for 52% of the routed slice. Its row cells grew by 18%
+# from the scan netlist to the routed slice in the last full run (2,202 to
+# 2,597 um2: clock tree, hold and repair buffers, taps), so the netlist's cell
+# area is scaled by that before the SRAMs are added.
 set utilization 0.52
+set routed_growth 1.18
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -29,14 +33,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set routed_area [expr {$cell_area * $routed_growth + $macro_area}]
+set side [expr {sqrt($routed_area / $utilization)}]
 
 # Height on rows and M4 tracks, width on sites and M5 tracks.
 set core_height [expr {round($side / 2.16) * 2.16}]
-set core_width [expr {round(($cell_area + $macro_area) / $utilization / $core_height / 0.432) * 0.432}]
-puts [format "Core: cells %.1f um2, macros %.1f um2, %.2f x %.2f um at %.1f%%" \
+set core_width [expr {round($routed_area / $utilization / $core_height / 0.432) * 0.432}]
+puts [format "Core: cells %.1f um2, macros %.1f um2, %.2f x %.2f um, %.1f%% now and %.1f%% once routed" \
         $cell_area $macro_area $core_width $core_height \
-        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+        [expr {100 * $routed_area / ($core_width * $core_height)}]]
 
 set margin 2.16
 set core_right [expr {$margin + $core_width}]

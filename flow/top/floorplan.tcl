@@ -8,6 +8,7 @@ read_timing_libraries
 read_liberty $::env(SLICE_LIB)
 read_verilog $::env(NETLIST)
 link_design alpm
+apply_router_settings
 set_dont_use $dont_use_cells
 
 # Scan flip-flops
