@@ -16,8 +16,9 @@ proc result {ok name detail} {
 proc microns {value} { [ord::get_db_block] dbuToMicrons $value }
 
 # Utilization
-# The core was sized for 52% and repair adds buffers, so the placed slice may
-# lie within 3 points either side.
+# The core is sized so that the routed slice fills 52% of it, within one point.
+# Before routing the clock tree, hold and repair buffers are still to come, so
+# the figure is only printed.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -27,7 +28,11 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / $core_area}]
-result [expr {abs($utilization - 52) <= 3}] utilization [format "%.1f%% of %.1f um2, target 52 +/- 3" $utilization $core_area]
+if {$::env(STAGE) eq "final"} {
+  result [expr {abs($utilization - 52) <= 1}] utilization [format "%.1f%% of %.1f um2, target 52 +/- 1" $utilization $core_area]
+} else {
+  puts [format "NOTE utilization: %.1f%% of %.1f um2 at stage %s, judged on the routed slice only" $utilization $core_area $::env(STAGE)]
+}
 
 # SRAM band
 set band {u_leaf u_l2_bank1 u_l2_bank0 u_l1}
