@@ -6,10 +6,6 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift mode
-# Hold scan_en at 1 so that only the chains are timed at the shift clocks.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -30,7 +26,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-# Core ports and chains 0 to 18
+# Core ports, chains 0 to 18 and the scan enable
+# scan_en is left free, so shift, capture and the enable's own transitions are
+# all timed against the shift clocks.
 set core_chains {}
 for {set chain 0} {$chain < 19} {incr chain} { lappend core_chains $chain }
 set core_inputs [concat [get_ports {lkp*_req_* upd_valid upd_data* rst_n scan_en}] \

@@ -5,10 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode
-# Hold scan_en at 1 so that only the chains are timed at the shift clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,10 +23,12 @@ set_load 4 [all_outputs]
 # Every port gets 30% of the shift period, counted from the mean clock arrival.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {req_* bc_* hz_tag* rst_n scan_in*}]
+set inputs [get_ports {req_* bc_* hz_tag* rst_n scan_en scan_in*}]
 set outputs [all_outputs]
 
-# Data ports and chains
+# Data ports, chains and the scan enable
+# scan_en is left free, so shift, capture and the enable's own transitions are
+# all timed against the shift clock.
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs

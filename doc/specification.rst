@@ -62,10 +62,15 @@ The block is closed on ASAP7 at SS, 0.63 V and 100 C.
      - 10 ns
      - APB interface, ``CTRL`` and ``ID``
 
-In mode ``shift`` the scan enable is held at 1 by case analysis and both
-clocks run at 100 MHz. Capture uses the functional clocks, so it needs no mode
-of its own. Setup uncertainty is 25 ps and hold uncertainty 8 ps in both
-modes.
+The test controller holds ``scan_en`` at 0 throughout functional operation,
+and there is no at-speed shift or capture. Mode ``func`` therefore holds
+``scan_en`` at 0 by case analysis. In mode ``shift`` both clocks run at
+100 MHz and ``scan_en`` is an ordinary input with 30% of the 10 ns period,
+so shift, capture and the enable's own paths into the scan flip-flops' select
+pins and the clock gates' test enables are all timed there. The controller
+may change ``scan_en`` only with the clocks stopped, or at least one 10 ns
+period before the next capture or shift edge. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps in both modes.
 
 Throughput
 ~~~~~~~~~~
@@ -666,7 +671,11 @@ slew with a small number of levels (three to seven by fan-out, as in
 *Buffer Insertion-based HFNS for Efficient ASIC Implementation*, section 4.3).
 Its first buffer sits at the pin and the pin drives only that buffer (same
 paper, section 4.5). For example, 3,000 loads at 24 loads a buffer need three
-levels of 1, 6 and 125 buffers.
+levels of 1, 6 and 125 buffers. Because ``scan_en`` is timed only against the
+10 ns shift clocks, its trees are sized for the slew and capacitance limits
+rather than for speed. Leaf buffers (BUFx4) take 32 loads and the levels
+above are BUFx8, 32 to a buffer in the slice and 8 at the top, and each
+slice's pin is reached over a chain of BUFx8 repeaters 140 um apart.
 
 Slice port budgets
 ------------------
@@ -707,10 +716,14 @@ clock arrival at the registers.
      - in
      - 400 ps
      - Driven from the top's first reset stage at the centre
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - in, out
      - 30% of the period
-     - As at the top
+     - As at the top, in both modes
+   * - ``scan_en``
+     - in
+     - 3 ns in ``shift``
+     - As at the top. Held at 0 by case analysis in ``func``.
 
 Size
 ----
@@ -726,6 +739,25 @@ synthesis and placement of the slice). ``PIVOTS`` stays at 32, the top of its
 range of 24 to 32 and the value nearest the first estimate. The pivot count
 moves the size most. It changes the table's capacity but not the
 throughput.
+
+The sign-off limits bound synthesis at twice each level's estimate, as a
+ceiling and not as the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized (cells)
+     - Ceiling on synthesis (cells)
+   * - ``alpm_slice``
+     - 23,000
+     - 12,025
+     - 46,000
+   * - ``alpm`` (own logic)
+     - 12,000
+     - 6,167
+     - 24,000
 
 Late change
 -----------

@@ -12,9 +12,10 @@ estimate_parasitics -placement
 
 # Scan enable tree
 # About 3,750 loads in groups of at most 32 give three levels, the last a
-# single buffer at the port. The new cells stand at their loads' centre until
-# legalized.
-build_scan_enable_tree scan_en 32 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# single buffer at the port. scan_en is timed in shift mode only, so the tree
+# is sized for the slew limit rather than for speed. The new cells stand at
+# their loads' centre until legalized.
+build_scan_enable_tree scan_en 32 BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
 global_connect
 estimate_parasitics -placement
 

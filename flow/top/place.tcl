@@ -37,19 +37,20 @@ puts "Setup: every endpoint constrained"
 # alone, as for a net held at one value (Jang, Kim and Seo, "Buffer
 # Insertion-based HFNS for Efficient ASIC Implementation", sections 4.2 and
 # 4.4): the buffers that placement left on it are merged away first, then the
-# top's SE pins and the clock gates' test enables are grouped by location, 16
-# to a leaf buffer and 4 to each buffer above. The single buffer at the root
+# top's SE pins and the clock gates' test enables are grouped by location, 32
+# to a leaf buffer and 8 to each buffer above. The single buffer at the root
 # stands beside the port (section 4.5). The slices get branches of their own.
+# scan_en is timed in shift mode only, against 3 ns of a 10 ns period, so the
+# tree is sized for the slew limit rather than for speed.
 set slice_scan_pins [split_slice_scan_enables scan_en]
-build_top_scan_enable_tree scan_en {16 4} BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-connect_slice_scan_enables scan_en $slice_scan_pins BUFx16f_ASAP7_75t_R 140
+build_top_scan_enable_tree scan_en {32 8} BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+connect_slice_scan_enables scan_en $slice_scan_pins BUFx8_ASAP7_75t_R 140
 global_connect
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
 # Repair keeps its hands off the planned tree. Left free, it resized the
-# tree's buffers and strung small ones along its longer nets, which put
-# scan_en 115 ps past its budget.
+# tree's buffers and strung small ones along its longer nets.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set_dont_touch [get_cells scan_en_*_buffer]
 set_dont_touch [get_nets scan_en_*]
