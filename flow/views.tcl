@@ -19,22 +19,61 @@ read_db $build_dir/$stage.odb
 # The SDC has no driving cell on the inputs, because the timing model would
 # count it into every arc from a port.
 if {$stage ne "place"} { set ::clock_tree_built 1 }
-read_constraints $::env(VIEW_SDC)
+  read_constraints $::env(VIEW_SDC)
 
-# Parasitics
-# The slow session also writes them for flat timing across the hierarchy.
-set_wire_values
-set spef $build_dir/$stage.spef
-if {$stage eq "place"} {
-  estimate_parasitics -placement {*}[expr {$view_corner eq "SS" ? [list -spef_file $spef] : {}}]
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  if {$view_corner eq "SS"} { write_spef $spef }
+  # Parasitics
+  # The model is timed on parasitics read back from a SPEF file, as flat timing
+  # and the sign-off read them. Timed straight after extraction, the same layout
+  # put the slice's registers 50 ps earlier at SS, with about half the load on
+  # the clock nets. The slow session's file also serves flat timing.
+  set_wire_values
+  set spef [expr {$view_corner eq "SS" ? "$build_dir/$stage.spef" : "$view_dir/${stage}_$view_corner.spef"}]
+  if {$stage eq "place"} {
+    estimate_parasitics -placement -spef_file $spef
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
 }
+read_spef $spef
 
 # Timing model
 set library_name $design[dict get {SS "" FF _fast TT _typical} $view_corner]
-write_timing_model -library_name $library_name -cell_name $design $view_dir/$library_name.lib
+set library_file $view_dir/$library_name.lib
+write_timing_model -library_name $library_name -cell_name $design $library_file
+
+# Clock insertion
+# The model's clock tree paths give the earliest and the latest clock sink,
+# the SRAMs included, and the top's tree balances its own registers against
+# them. Both are moved to the mean arrival at the slice's registers, keeping
+# their rise with the input slew, so the top clocks its registers with the
+# slice's.
+proc shift_tree_path {text type insertion} {
+  set at [string first "timing_type : $type;" $text]
+  if {$at < 0} { error "views: no $type in the timing model" }
+  set rise [regexp -inline -start $at -indices {cell_rise\([^)]*\) \{\s*values\("([^"]*)"\)} $text]
+  set fall [regexp -inline -start $at -indices {cell_fall\([^)]*\) \{\s*values\("([^"]*)"\)} $text]
+  if {[llength $rise] != 2 || [llength $fall] != 2} { error "views: no tables under $type" }
+  set first [lindex [split [string range $text {*}[lindex $rise 1]] ,] 0]
+  set offset [expr {$insertion - $first}]
+  foreach range [list [lindex $fall 1] [lindex $rise 1]] {
+    set values [lmap value [split [string range $text {*}$range] ,] { format %.2f [expr {$value + $offset}] }]
+    set text [string replace $text {*}$range [join $values ,]]
+  }
+  list $text $first
+}
+if {$stage ne "place"} {
+  set insertion [mean_clock_arrival clk]
+  set channel [open $library_file]
+  set text [read $channel]
+  close $channel
+  lassign [shift_tree_path $text min_clock_tree_path $insertion] text earliest
+  lassign [shift_tree_path $text max_clock_tree_path $insertion] text latest
+  set channel [open $library_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts [format "Views: %s clk insertion %.1f ps, the registers' mean (the model gave %.1f to %.1f ps)" \
+    $view_corner $insertion $earliest $latest]
+}
 
 # Abstract
 if {$view_corner eq "SS"} {
