@@ -76,8 +76,14 @@ SIGNOFF_STEPS := \
   "signoff run signoff/alpm.toml -j 8"
 
 # Flat timing passes only with no negative setup or hold slack in any mode or corner.
+# The clock balance line must stand in both functional reports.
 flat-timing-check: flat-timing
-	@if grep -H -E 'WNS +-' $(FLAT_REPORTS); then echo "flat timing: FAIL"; exit 1; else echo "flat timing: PASS"; fi
+	@failed=0; \
+	if grep -H -E 'WNS +-' $(FLAT_REPORTS); then failed=1; fi; \
+	for report in $(filter %/flat_func_SS.rpt %/flat_func_FF.rpt,$(FLAT_REPORTS)); do \
+	  grep -H '^Clock balance: PASS' $$report || { grep -H '^Clock balance' $$report || echo "$$report: no clock balance line"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
 
 signoff:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,5 +1,6 @@
 # Flat timing of the top with its four slices, one corner and mode a session
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/boundary.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -91,10 +92,17 @@ if {$mode eq "func"} {
     lappend means $mean
     report_line [format "  %-9s %s" $group $text]
   }
-  report_line [format "  spread of the means %.1f ps" [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  report_line [format "  spread of the means %.1f ps" $spread]
+  report_line [format "Clock balance: %s, the means lie %.1f ps apart (at most 10 ps)" \
+    [expr {$spread <= 10.0 ? "PASS" : "FAIL"}] $spread]
   report_block "Skew over the whole clk tree" { report_clock_skew -clock clk -digits 1 }
   report_block "Skew over the whole clk tree, hold" { report_clock_skew -hold -clock clk -digits 1 }
 }
+
+# Worst slack across the slice edge, for comparison with the top's own timing
+report_line ""
+foreach line [boundary_slacks] { report_line $line }
 
 # Paths across the slice edge
 # Each group is named by the slice pins it passes. The hazard loop leaves the

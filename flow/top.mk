@@ -11,6 +11,8 @@ TOP_NETLIST := $(TOP_BUILD)/hier/netlist.v
 top_env = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) FLOW_VT='$(FLOW_VT)' \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
+
+.PHONY: view-error
 .PHONY: synth-top-hier floorplan-top pdn-top place-top cts-top grt-top congestion-top route-top eco-top gds-top flat-timing \
   check-floorplan-top check-floorplan-top-fault
 
@@ -165,3 +167,24 @@ check-floorplan-top-fault: $(TOP_BUILD)/place.odb
 	  > $(TOP_BUILD)/fault/check.log 2>&1; then \
 	  cat $(TOP_BUILD)/fault/check.log; echo "check_floorplan_top passed a moved slice"; exit 1; \
 	else grep -E '^(FAIL|PASS)' $(TOP_BUILD)/fault/check.log; echo "check_floorplan_top failed the moved slice, as it must"; fi
+
+# Error of the slice's timing views: the worst slack across the slices' edges
+# at the top, with the slices by their views, against flat timing.
+BOUNDARY_REPORTS := $(foreach corner,SS FF,$(TOP_BUILD)/reports/boundary_$(corner).rpt)
+
+$(TOP_BUILD)/reports/boundary_%.rpt: $(TOP_BUILD)/final.odb $(SLICE_LIB) $(SLICE_FAST_LIB) constraints/alpm_func.sdc \
+    flow/top/boundary_timing.tcl flow/boundary.tcl flow/common.tcl flow-force
+	mkdir -p $(TOP_BUILD)/logs $(@D)
+	$(top_env) CORNER=$* SDC=constraints/alpm_func.sdc SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_FAST_LIB) \
+	  $(PNR) flow/top/boundary_timing.tcl > $(TOP_BUILD)/logs/boundary_$*.log 2>&1 || \
+	  { tail -n 40 $(TOP_BUILD)/logs/boundary_$*.log; echo "boundary timing failed, see $(TOP_BUILD)/logs/boundary_$*.log"; exit 1; }
+
+view-error: $(BOUNDARY_REPORTS) $(TOP_BUILD)/reports/flat_func_SS.rpt $(TOP_BUILD)/reports/flat_func_FF.rpt
+	@set -o pipefail; for corner in SS FF; do \
+	  awk -v corner=$$corner 'FNR == 1 { file++ } /^Boundary:/ { key = $$2 " " $$3; \
+	    if (file == 1) top[key] = $$4; else flat[key] = $$4 } \
+	    END { n = 0; for (key in top) { if (!(key in flat)) { print "view error: no flat figure for " key; exit 1 } \
+	      printf "%s %-22s top %8.1f  flat %8.1f  views' error %6.1f ps\n", corner, key, top[key], flat[key], top[key] - flat[key]; n++ } \
+	      if (n != 10) { print "view error: " n " of 10 groups"; exit 1 } }' \
+	    $(TOP_BUILD)/reports/boundary_$$corner.rpt $(TOP_BUILD)/reports/flat_func_$$corner.rpt | sort -k2 || exit 1; \
+	done | tee $(TOP_BUILD)/reports/view_error.rpt
