@@ -64,7 +64,7 @@ $(SLICE_BUILD)/global.sum: $(SLICE_BUILD)/pdn.odb flow-force
 	@$(call update_sum,$(SLICE_BUILD)/pdn.sum $(SLICE_SDC) flow/common.tcl flow/scan.tcl flow/slice/global_place.tcl)
 
 $(SLICE_BUILD)/place.sum: $(SLICE_BUILD)/global.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/global.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/slice/place.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/global.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/slice/place.tcl)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/floorplan.tcl,floorplan)
@@ -124,7 +124,7 @@ eco-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 
 $(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/route.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/slice/eco.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/eco.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/eco.tcl,eco)

@@ -44,23 +44,33 @@ proc replace_scan_flops {scan_enable} {
   puts "Scan: $replaced flip-flops replaced, [llength $excluded] synchronizer flip-flops left plain"
 }
 
+# Chains 0 onwards over every scan flip-flop of the block
+proc stitch_scan_chains {chain_count {band 5.4}} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend chains $chain
+  }
+  stitch_columns $flops $chains $band flip-flops
+}
+
 # Chains by location: the flops are split into one column per chain, west to
 # east. Each chain climbs the west half of its column in bands and comes back
 # down the east half, so both ends lie near the scan ports on the south edge.
-proc stitch_scan_chains {chain_count {band 5.4}} {
+proc stitch_columns {insts chains band label} {
   set block [ord::get_db_block]
   set band [$block micronsToDbu $band]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
+  set flops [lmap inst $insts { list $inst {*}[$inst getLocation] }]
   set flops [lsort -integer -index 1 $flops]
-  set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+  set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
 
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set column [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set index 0
+  foreach chain $chains {
+    set column [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    incr index
     set half [expr {[llength $column] / 2}]
     set order [concat [band_order [lrange $column 0 [expr {$half - 1}]] $band up] \
                       [band_order [lrange $column $half end] $band down]]
@@ -76,7 +86,7 @@ proc stitch_scan_chains {chain_count {band 5.4}} {
       set previous [[$inst findITerm QN] getNet]
     }
     connect_scan_out [$block findBTerm "scan_out\[$chain\]"] $previous
-    puts "Scan: chain $chain holds [llength $order] flip-flops"
+    puts "Scan: chain $chain holds [llength $order] $label"
   }
 }
 
@@ -138,7 +148,8 @@ proc remove_unread_drivers {net} {
 # put on the net are taken out first, the loads are then split in halves by
 # location until each group fits one buffer, and the buffers are grouped the
 # same way, level by level, until one buffer drives the rest from the port.
-proc build_scan_enable_tree {port max_fanout leaf_master upper_master} {
+# fanouts gives the largest group of each level, the last repeating.
+proc build_scan_enable_tree {port fanouts leaf_master upper_master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set root [[$block findBTerm $port] getNet]
@@ -156,8 +167,9 @@ proc build_scan_enable_tree {port max_fanout leaf_master upper_master} {
   set buffers 0
   while {[llength $loads] > 1} {
     set master [$db findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
+    set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
     set drivers {}
-    foreach group [split_by_location $loads $max_fanout] {
+    foreach group [split_by_location $loads $fanout] {
       set x 0
       set y 0
       foreach load $group {

@@ -1,6 +1,7 @@
 # Slice ECO on the routed database
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/eco.tcl
 
 read_db $build_dir/route.odb
 read_corner_libraries {SS FF}
@@ -13,116 +14,23 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-set block [ord::get_db_block]
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    set nets [lsort -unique [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]} }]]
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $states
-}
-
-# Violations on the routed slice
-proc count_violations {label} {
-  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set setup [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
-  set limits [regexp -all -line {\(VIOLATED\)} $electrical]
-  puts "ECO: $label, $setup setup and $hold hold endpoints failing, $limits slew, load or fanout violations"
-  expr {$setup + $hold + $limits}
-}
-set failing [count_violations before]
-
 # Repairs
-# Only cells on failing paths may change (-few_cells, since with the fillers
-# removed the repair would otherwise resize the whole design), and only their
-# nets are routed again. With nothing failing the routed database is passed on as it is.
+# With nothing failing the routed database is passed on as it is.
+set failing [count_violations before]
 if {$failing} {
-  set before [cell_states]
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 5 -few_cells
-  repair_timing -hold -hold_margin 5 -few_cells
-
-  # Cells that the repairs left alone are locked while the new and resized
-  # ones are legalized, so the routing around them stays.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set after [cell_states]
-
-  set touched {}
-  dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      lappend touched {*}[lindex $state 3]
-    }
-  }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} { lappend touched {*}[lindex $state 3] }
-  }
-  set touched [lsort -unique [lsearch -all -inline -not -exact $touched ""]]
-  set changed [llength [lmap name [dict keys $after] {
-    expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] ? [continue] : $name}
-  }]]
-  set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
-  puts "ECO: $changed cells new, resized or moved, $removed removed"
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "ECO: [llength $touched] nets routed again"
-  global_route -end_incremental
-
-  set_thread_count 8
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  set_thread_count 4
   set fillers {}
   foreach vt $vt_list {
     lappend fillers FILLER_ASAP7_75t_[dict get $vt_suffix $vt] FILLERxp5_ASAP7_75t_[dict get $vt_suffix $vt]
   }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
+  repair_failing_paths {^FILLER} $fillers
 }
 
 # Final database
-detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
-set violations [detailed_route_num_drvs]
-puts "ECO: $violations routing violations"
-if {$violations} { exit 1 }
+check_final_routing
 write_stage final
 write_verilog $build_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 count_violations after
 report_stage final
-
-# Slack at each corner
-proc corner_slack {scene side} {
-  set slacks [lmap path [find_timing_paths -path_delay $side -corner $scene -group_path_count 100000 -endpoint_path_count 1] {
-    sta::time_sta_ui [$path slack]
-  }]
-  set negative [lmap slack $slacks { expr {$slack < 0 ? $slack : [continue]} }]
-  list [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ 0 {*}$negative]
-}
-set channel [open $build_dir/reports/final_corners.rpt w]
-foreach scene {SS FF} {
-  lassign [corner_slack $scene max] setup_wns setup_tns
-  lassign [corner_slack $scene min] hold_wns hold_tns
-  puts $channel [format "%s  setup WNS %7.1f ps  TNS %8.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
-    $scene $setup_wns $setup_tns $hold_wns $hold_tns]
-}
-close $channel
+write_corner_slacks $build_dir/reports/final_corners.rpt {SS FF}

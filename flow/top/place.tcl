@@ -43,7 +43,7 @@ puts "Setup: every endpoint constrained"
 # scan_en is timed in shift mode only, against 3 ns of a 10 ns period, so the
 # tree is sized for the slew limit rather than for speed.
 set slice_scan_pins [split_slice_scan_enables scan_en]
-build_top_scan_enable_tree scan_en {32 8} BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
+build_scan_enable_tree scan_en {32 8} BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
 connect_slice_scan_enables scan_en $slice_scan_pins BUFx8_ASAP7_75t_R 140
 global_connect
 estimate_parasitics -placement

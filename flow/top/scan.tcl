@@ -1,45 +1,17 @@
 # Scan chains of the top's own flip-flops
 
 # The slices own chains 0 to 15 through their ports. The top's clk flops are
-# split into columns west to east, one for each of the given chains, and the
-# apb_pclk flops form a chain of their own, so no chain mixes clocks. Each
-# column climbs its west half in bands and comes back down its east half, so
-# both ends lie near the scan ports on the south edge.
+# split into columns over the given chains and the apb_pclk flops form a chain
+# of their own, so no chain mixes clocks.
 proc stitch_top_chains {clock chains {band 5.4}} {
   set block [ord::get_db_block]
-  set band [$block micronsToDbu $band]
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
   if {![llength $flops]} { error "no scan flip-flop is clocked by $clock" }
-  set flops [lsort -integer -index 1 $flops]
-  set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
-
-  set index 0
-  foreach chain $chains {
-    set column [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    incr index
-    set half [expr {[llength $column] / 2}]
-    set order [concat [band_order [lrange $column 0 [expr {$half - 1}]] $band up] \
-                      [band_order [lrange $column $half end] $band down]]
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $previous
-    }
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-    connect_scan_out [$block findBTerm "scan_out\[$chain\]"] $previous
-    puts "Scan: chain $chain holds [llength $order] flip-flops of $clock"
-  }
+  stitch_columns $flops $chains $band "flip-flops of $clock"
 }
 
 # Every scan flop must sit on a chain and no plain flop may remain outside
@@ -121,62 +93,4 @@ proc connect_slice_scan_enables {port pins master_name spacing} {
     foreach load $group { [lindex $load 0] connect $driver_net }
     puts [format "Scan enable: %s slices through %d %s over %.1f um" $side $count $master_name [$block dbuToMicrons $distance]]
   }
-}
-
-# Scan enable tree of the top
-# As build_scan_enable_tree in the slice, but each level has a fan-out of its
-# own, the last repeating. The top is 425 um wide, and a net that spans half
-# of it has some 300 ps of wire delay in ASAP7, so the upper levels take only
-# a few loads each and the tree halves the distance at every level.
-proc build_top_scan_enable_tree {port fanouts leaf_master upper_master} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set root [[$block findBTerm $port] getNet]
-
-  set removed [merge_buffer_tree $root]
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    lappend loads [list $iterm $x $y]
-  }
-  set load_count [llength $loads]
-
-  set level 0
-  set buffers 0
-  while {[llength $loads] > 1} {
-    set master [$db findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
-    set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
-    set drivers {}
-    foreach group [split_by_location $loads $fanout] {
-      set x 0
-      set y 0
-      foreach load $group {
-        set x [expr {$x + [lindex $load 1]}]
-        set y [expr {$y + [lindex $load 2]}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      set name ${port}_tree_${level}_[incr buffers]
-      set buffer [odb::dbInst_create $block $master ${name}_buffer]
-      set net [odb::dbNet_create $block $name]
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm Y] connect $net
-      [$buffer findITerm A] connect $root
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend drivers [list [$buffer findITerm A] $x $y]
-    }
-    puts "Scan enable: level $level, [llength $drivers] [$master getName] driving [llength $loads] loads"
-    set loads $drivers
-    incr level
-  }
-
-  lassign [[$block findBTerm $port] getFirstPinLocation] ok x y
-  $buffer setLocation $x $y
-  puts "Scan enable: $load_count loads, $buffers buffers in $level levels, $removed earlier buffers removed"
 }
