@@ -216,20 +216,21 @@ proc clock_root {iterm} {
 }
 
 # The next scan flop or the chain's end behind a net, through the port and
-# hold buffers that repair put on the chain, which also drive other loads.
+# hold buffers that repair put on the chain, which also drive other loads, and
+# through inverter pairs, which timing repair uses as repeaters.
 proc next_on_chain {net end_name} {
-  set pending [list $net]
+  set pending [list [list $net 0]]
   set seen {}
   while {[llength $pending] && [llength $seen] < 64} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     lappend seen $net
-    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $end_name] >= 0} { return END }
+    if {!$inverted && [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $end_name] >= 0} { return END }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} { return [$iterm getInst] }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
-        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      if {!$inverted && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} { return [$iterm getInst] }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName] -> kind]} {
+        lappend pending [list [[[$iterm getInst] findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
       }
     }
   }

@@ -112,7 +112,7 @@ eco-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb flow-force
-	@$(call update_sum,$(TOP_BUILD)/route.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/top/eco.tcl flow/top/clock_report.tcl flow/top/report.tcl)
+	@$(call update_sum,$(TOP_BUILD)/route.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/top/eco.tcl flow/top/clock_report.tcl flow/top/report.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	$(call run_logged,$(top_env) $(PNR) flow/top/eco.tcl,eco)
@@ -158,8 +158,9 @@ CHECK_TOP_STAGE ?= place
 check-floorplan-top: $(TOP_BUILD)/$(CHECK_TOP_STAGE).odb
 	$(top_env) DEF=$(TOP_BUILD)/$(CHECK_TOP_STAGE).def $(PNR) flow/check_floorplan_top.tcl
 
-# A copy of the placed top with slice 1 moved 8 um south must fail the check.
-check-floorplan-top-fault: $(TOP_BUILD)/place.odb
+# A copy of the placed top with slice 1 moved 8 um south must fail the check,
+# and so must a copy with one inverter put into a scan chain.
+check-floorplan-top-fault: $(TOP_BUILD)/place.odb $(TOP_BUILD)/$(CHECK_TOP_STAGE).odb
 	mkdir -p $(TOP_BUILD)/fault
 	awk '/^ *- u_slice1 alpm_slice / { $$8 = $$8 - 8000 } { print }' $(TOP_BUILD)/place.def > $(TOP_BUILD)/fault/moved.def
 	! cmp -s $(TOP_BUILD)/place.def $(TOP_BUILD)/fault/moved.def
@@ -167,6 +168,13 @@ check-floorplan-top-fault: $(TOP_BUILD)/place.odb
 	  > $(TOP_BUILD)/fault/check.log 2>&1; then \
 	  cat $(TOP_BUILD)/fault/check.log; echo "check_floorplan_top passed a moved slice"; exit 1; \
 	else grep -E '^(FAIL|PASS)' $(TOP_BUILD)/fault/check.log; echo "check_floorplan_top failed the moved slice, as it must"; fi
+	$(top_env) STAGE=$(CHECK_TOP_STAGE) FAULT_DEF=$(TOP_BUILD)/fault/inverted_chain.def $(PNR) flow/top/fault_chain.tcl \
+	  > $(TOP_BUILD)/fault/chain.log 2>&1 || { tail -n 20 $(TOP_BUILD)/fault/chain.log; exit 1; }
+	grep '^Fault:' $(TOP_BUILD)/fault/chain.log
+	if $(top_env) DEF=$(TOP_BUILD)/fault/inverted_chain.def $(PNR) flow/check_floorplan_top.tcl \
+	  > $(TOP_BUILD)/fault/check_chain.log 2>&1; then \
+	  cat $(TOP_BUILD)/fault/check_chain.log; echo "check_floorplan_top passed an inverted scan chain"; exit 1; \
+	else grep -E '^FAIL' $(TOP_BUILD)/fault/check_chain.log; echo "check_floorplan_top failed the inverted chain, as it must"; fi
 
 # Error of the slice's timing views: the worst slack across the slices' edges
 # at the top, with the slices by their views, against flat timing.
