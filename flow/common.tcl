@@ -140,3 +140,55 @@ proc check_macro_placement {} {
   if {$faults} { exit 1 }
   puts "Macros: [llength $macros] placed legally"
 }
+
+# Clock tree paths of a block's timing model
+# The min_clock_tree_path and max_clock_tree_path arcs of the clock pin give
+# the block's clock insertion, a table over the pin's input slew.
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc tree_path_tables {text type} {
+  set at [string first "timing_type : $type;" $text]
+  if {$at < 0} { error "no $type in the timing model" }
+  set rise [regexp -inline -start $at -indices {cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"\)} $text]
+  set fall [regexp -inline -start $at -indices {cell_fall\([^)]*\) \{\s*values\("([^"]*)"\)} $text]
+  if {[llength $rise] != 3 || [llength $fall] != 2} { error "no tables under $type" }
+  list [string range $text {*}[lindex $rise 1]] [lindex $rise 2] [lindex $fall 1]
+}
+
+# The text with both tables of the arc moved by offset
+proc shift_tree_path {text type offset} {
+  lassign [tree_path_tables $text $type] template rise fall
+  foreach range [list $fall $rise] {
+    set values [lmap value [split [string range $text {*}$range] ,] { format %.2f [expr {$value + $offset}] }]
+    set text [string replace $text {*}$range [join $values ,]]
+  }
+  return $text
+}
+
+# The rising insertion of the arc at an input slew, interpolated in its table
+proc tree_path_insertion {text type slew} {
+  lassign [tree_path_tables $text $type] template rise
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> index]} { error "no index for $template" }
+  set slews [split $index ,]
+  set values [split [string range $text {*}$rise] ,]
+  set last [expr {[llength $slews] - 1}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $slews $i]
+  set x1 [lindex $slews [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+

@@ -114,3 +114,11 @@ proc write_corner_slacks {file scenes} {
   }
   close $channel
 }
+
+# Extracted parasitics reach the timer only through a SPEF file.
+proc extract_for_timing {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

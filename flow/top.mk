@@ -12,7 +12,7 @@ top_env = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
 
-.PHONY: view-error
+.PHONY: view-error balance-top
 .PHONY: synth-top-hier floorplan-top pdn-top place-top cts-top grt-top congestion-top route-top eco-top gds-top flat-timing \
   check-floorplan-top check-floorplan-top-fault
 
@@ -106,13 +106,22 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	grep -E '^Route:' $(@D)/logs/route.log
 	cat $(@D)/reports/route_summary.rpt
 
-# ECO on the routed top, which gives the final database, and its GDS with
-# the slices' and the SRAMs' layouts
+# Clock balance between the top's registers and the slices on the routed top,
+# then the ECO, which gives the final database, and its GDS with the slices'
+# and the SRAMs' layouts
+balance-top: $(TOP_BUILD)/balance.odb
 eco-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb flow-force
-	@$(call update_sum,$(TOP_BUILD)/route.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/top/eco.tcl flow/top/clock_report.tcl flow/top/report.tcl)
+$(TOP_BUILD)/balance.sum: $(TOP_BUILD)/route.odb flow-force
+	@$(call update_sum,$(TOP_BUILD)/route.sum $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) flow/common.tcl flow/eco.tcl flow/top/balance.tcl)
+
+$(TOP_BUILD)/balance.odb: $(TOP_BUILD)/balance.sum
+	$(call run_logged,$(top_env) $(PNR) flow/top/balance.tcl,balance)
+	grep -E '^Balance:' $(@D)/logs/balance.log
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/balance.odb flow-force
+	@$(call update_sum,$(TOP_BUILD)/balance.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/top/eco.tcl flow/top/clock_report.tcl flow/top/report.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sum
 	$(call run_logged,$(top_env) $(PNR) flow/top/eco.tcl,eco)
@@ -192,7 +201,7 @@ view-error: $(BOUNDARY_REPORTS) $(TOP_BUILD)/reports/flat_func_SS.rpt $(TOP_BUIL
 	  awk -v corner=$$corner 'FNR == 1 { file++ } /^Boundary:/ { key = $$2 " " $$3; \
 	    if (file == 1) top[key] = $$4; else flat[key] = $$4 } \
 	    END { n = 0; for (key in top) { if (!(key in flat)) { print "view error: no flat figure for " key; exit 1 } \
-	      printf "%s %-22s top %8.1f  flat %8.1f  views' error %6.1f ps\n", corner, key, top[key], flat[key], top[key] - flat[key]; n++ } \
+	      printf "%s %-22s top %8.1f  flat %8.1f  error of the views %6.1f ps\n", corner, key, top[key], flat[key], top[key] - flat[key]; n++ } \
 	      if (n != 10) { print "view error: " n " of 10 groups"; exit 1 } }' \
 	    $(TOP_BUILD)/reports/boundary_$$corner.rpt $(TOP_BUILD)/reports/flat_func_$$corner.rpt | sort -k2 || exit 1; \
 	done | tee $(TOP_BUILD)/reports/view_error.rpt

@@ -47,30 +47,14 @@ write_timing_model -library_name $library_name -cell_name $design $library_file
 # them. Both are moved to the mean arrival at the slice's registers, keeping
 # their rise with the input slew, so the top clocks its registers with the
 # slice's.
-proc shift_tree_path {text type insertion} {
-  set at [string first "timing_type : $type;" $text]
-  if {$at < 0} { error "views: no $type in the timing model" }
-  set rise [regexp -inline -start $at -indices {cell_rise\([^)]*\) \{\s*values\("([^"]*)"\)} $text]
-  set fall [regexp -inline -start $at -indices {cell_fall\([^)]*\) \{\s*values\("([^"]*)"\)} $text]
-  if {[llength $rise] != 2 || [llength $fall] != 2} { error "views: no tables under $type" }
-  set first [lindex [split [string range $text {*}[lindex $rise 1]] ,] 0]
-  set offset [expr {$insertion - $first}]
-  foreach range [list [lindex $fall 1] [lindex $rise 1]] {
-    set values [lmap value [split [string range $text {*}$range] ,] { format %.2f [expr {$value + $offset}] }]
-    set text [string replace $text {*}$range [join $values ,]]
-  }
-  list $text $first
-}
 if {$stage ne "place"} {
   set insertion [mean_clock_arrival clk]
-  set channel [open $library_file]
-  set text [read $channel]
-  close $channel
-  lassign [shift_tree_path $text min_clock_tree_path $insertion] text earliest
-  lassign [shift_tree_path $text max_clock_tree_path $insertion] text latest
-  set channel [open $library_file w]
-  puts -nonewline $channel $text
-  close $channel
+  set text [read_text $library_file]
+  set earliest [tree_path_insertion $text min_clock_tree_path 0]
+  set latest [tree_path_insertion $text max_clock_tree_path 0]
+  set text [shift_tree_path $text min_clock_tree_path [expr {$insertion - $earliest}]]
+  set text [shift_tree_path $text max_clock_tree_path [expr {$insertion - $latest}]]
+  write_text $library_file $text
   puts [format "Views: %s clk insertion %.1f ps, the registers' mean (the model gave %.1f to %.1f ps)" \
     $view_corner $insertion $earliest $latest]
 }

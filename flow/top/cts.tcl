@@ -4,8 +4,24 @@ source $::env(FLOW_DIR)/reports.tcl
 
 read_db $build_dir/place.odb
 read_corner_libraries {SS FF}
-read_liberty -corner SS $::env(SLICE_LIB)
-read_liberty -corner FF $::env(SLICE_FAST_LIB)
+
+# Slices aimed early
+# The tree is planned on estimated wires, which put the top's registers about
+# 60 ps and the slices' clock pins 38 to 49 ps later at SS than the routed
+# tree. The tree is therefore built against copies of the slice's views whose
+# clock insertion is 30 ps longer (19 ps at FF), so the slices' pins come out
+# early, and the balance stage after routing delays each pin to its measured
+# target. These copies serve the tree alone.
+set early_views $build_dir/cts_views
+file mkdir $early_views
+foreach {library_corner file bias} [list SS $::env(SLICE_LIB) 30.0 FF $::env(SLICE_FAST_LIB) 19.0] {
+  set text [read_text $file]
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set text [shift_tree_path $text $type $bias]
+  }
+  write_text $early_views/[file tail $file] $text
+  read_liberty -corner $library_corner $early_views/[file tail $file]
+}
 set_dont_use $dont_use_cells
 read_constraints $::env(SDC)
 set_wire_values
@@ -34,7 +50,7 @@ foreach sram [find_macros] {
 # clk runs from the south-edge port to the four slice clock pins and the
 # top's own sinks. The builder balances the top's registers against the
 # slices' insertion delay, which their timing model gives as the clock tree
-# path of the clk pin (about 140 ps at SS). apb_pclk gets a tree of its own.
+# path of the clk pin. apb_pclk gets a tree of its own.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 25
 

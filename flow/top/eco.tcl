@@ -1,30 +1,23 @@
-# Top ECO on the routed database
+# Top ECO on the routed and balanced database
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/balance.odb
 read_corner_libraries {SS FF}
 read_liberty -corner SS $::env(SLICE_LIB)
 read_liberty -corner FF $::env(SLICE_FAST_LIB)
 set_dont_use $dont_use_cells
 set_wire_values
 
-# Extracted parasitics reach the timer only through a SPEF file.
-proc extract_for_timing {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-extract_for_timing $build_dir/route.spef
+extract_for_timing $build_dir/balance.spef
 
 # The port budgets are read after extraction, so they count from the mean
 # clock arrival of the routed tree, as at sign-off. The SDC's port loads are
 # timed only once the parasitics are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-read_spef $build_dir/route.spef
+read_spef $build_dir/balance.spef
 
 # Repairs
 # With nothing failing the routed database is passed on as it is.
