@@ -408,7 +408,9 @@ meanwhile (about 4 APB cycles).
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``ENABLE``: the engine takes commands. Other bits read 0.
+     - Bit 0 ``ENABLE``: the engine takes commands. Bit 1 ``IDLE_COMMIT``
+       in the late-change revision only (see `Late-change revision`_).
+       Other bits read 0.
    * - 0x004
      - ``ID``
      - RO
@@ -486,6 +488,23 @@ Register access errors
 An access to an offset not in the table completes with ``apb_pslverr`` = 1 and
 read data 0. An access to a core-domain register while the core is in reset
 completes with ``apb_pslverr`` = 1, read data 0, and no effect.
+
+Late-change revision
+~~~~~~~~~~~~~~~~~~~~
+
+The late-change revision adds ``CTRL`` bit 1, ``IDLE_COMMIT`` (RW, reset 0),
+which the base revision reads as 0. With the bit set, a commit can also issue
+in an idle cycle, a cycle in which ``lkp{p}_req_valid`` is 0 on all four pipes
+whatever the slot strobes show. Outside a slot it issues only when no line
+write waits ahead of it in queue order, so a held line write is never
+overtaken. Line writes still issue in slots only. At the ports an idle-cycle
+commit acts as one in a slot: lookups taken before the idle cycle see the old
+pivot entry and those taken after it the new one. It counts in ``COMMITS``
+like any other commit.
+
+The packet-pipeline owner may set or clear the bit at any time, in traffic
+and with commands queued. A write is in effect in the core by the second core
+cycle after its APB access completes, at the latest.
 
 Resets
 ------
