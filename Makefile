@@ -19,6 +19,8 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include tb/bench.mk
 -include models/models.mk
+include eco/eco.mk
+include flow/late_change.mk
 include tools/equiv.mk
 
 .PHONY: all vectors ci ci-function ci-flow ci-early signoff signoff-function flat-timing-check lock clean
