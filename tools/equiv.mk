@@ -68,3 +68,85 @@ equiv-slice-fault: $(EQUIV_SLICE)/job.yaml $(EQUIV_SLICE)/inputs/netlist.v $(EQU
 	@status=$$(cat $(EQUIV_FAULT)/status); seconds=$$(cat $(EQUIV_FAULT)/seconds); \
 	if [ "$$status" = 1 ]; then echo "EQUIV PASS the changed gate is found ($$seconds s)"; \
 	else echo "EQUIV FAIL the changed gate gave exit $$status, not 1 ($$seconds s)"; exit 1; fi
+
+# Equivalence of the late-change top with its patched RTL (after eco/eco.mk and flow/late_change.mk)
+# The slices and SRAMs are boxes, compared at their pins, and both clocks are
+# listed. The slice's view is read as it is, so this never starts the slice flow.
+EQUIV_TOP_ECO := $(ECO_BUILD)/equiv/alpm
+EQUIV_TOP_ECO_FAULT := $(ECO_BUILD)/equiv/alpm_fault
+EQUIV_TOP_LIBS = $(EQUIV_LIBS) $(abspath $(SLICE_LIB))
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define EQUIV_TOP_ECO_JOB
+# eqcheck job: alpm after the late change against its patched RTL
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: 'alpm'
+verilog_design2_top: 'alpm'
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'apb_pclk']
+
+# Two clocks, so glitches and crossings are left to the sign-off checks.
+control_rule: off
+
+# Functional mode only: the scan enable is held low and scan_out is off both sides.
+constants: {scan_en: 0}
+
+threads: 4
+budget_wall_s: 900
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_TOP_LIBS),'$(lib)')))]
+endef
+
+.PHONY: equiv-top-eco equiv-top-eco-fault
+
+# The routed netlist drives the chains' scan_out ports, which the RTL ties low,
+# so they become a plain wire in the copy.
+$(EQUIV_TOP_ECO)/inputs/netlist.v: $(ECO_BUILD)/final.v
+	mkdir -p $(@D)
+	sed -e '/^module alpm (/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[19:0\] scan_out;$$/ wire [19:0] scan_out;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" = 3
+
+# Under golden_x: free the netlist must match whatever an x of the reference
+# holds, so the x defaults of the enabled registers' muxes leave the check as
+# strict as it is. Undriven nets and case pragmas would not, and stop here.
+$(EQUIV_TOP_ECO)/inputs/reference.v: $(ECO_SRC)/patches.log tools/equiv.mk
+	@test -s $(SLICE_LIB) || { echo "no slice view at $(SLICE_LIB)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "reference of alpm after the late change: $@"
+	@gatesyn ref --top alpm --threads 4 $(addprefix --lib ,$(EQUIV_TOP_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $(ECO_TOP_HIER_RTL) > $(@D)/reference.log 2>&1 || \
+	  { cat $(@D)/reference.log; rm -f $@; exit 1; }
+	@if grep -E '^(z|undriven|full_case|parallel_case|stop) ' $(@D)/findings.txt; then \
+	  rm -f $@; echo "the reference holds unknowns that the check would let pass"; exit 1; fi
+
+export EQUIV_TOP_ECO_JOB
+$(EQUIV_TOP_ECO)/job.yaml: tools/equiv.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' "$$EQUIV_TOP_ECO_JOB" > $@
+
+equiv-top-eco: $(EQUIV_TOP_ECO)/job.yaml $(EQUIV_TOP_ECO)/inputs/netlist.v $(EQUIV_TOP_ECO)/inputs/reference.v
+	@$(call run_equiv,$(EQUIV_TOP_ECO))
+	@status=$$(cat $(EQUIV_TOP_ECO)/status); seconds=$$(cat $(EQUIV_TOP_ECO)/seconds); \
+	if [ "$$status" = 0 ]; then echo "EQUIV PASS alpm after the late change equals its patched RTL ($$seconds s)"; \
+	else echo "EQUIV FAIL alpm after the late change: exit $$status after $$seconds s, see $(EQUIV_TOP_ECO)/eqcheck.out"; exit 1; fi
+
+# A copy of the netlist with the OR into the decision register turned into an AND must be found different (exit 1).
+equiv-top-eco-fault: $(EQUIV_TOP_ECO)/job.yaml $(EQUIV_TOP_ECO)/inputs/netlist.v $(EQUIV_TOP_ECO)/inputs/reference.v
+	mkdir -p $(EQUIV_TOP_ECO_FAULT)/inputs
+	cp $(EQUIV_TOP_ECO)/job.yaml $(EQUIV_TOP_ECO_FAULT)/
+	cp $(EQUIV_TOP_ECO)/inputs/reference.v $(EQUIV_TOP_ECO)/inputs/reference.v.boxes $(EQUIV_TOP_ECO_FAULT)/inputs/
+	sed -E 's/^( *)OR2x2(_ASAP7_75t_[A-Z]+ bc_pivot_we_next_gate )/\1AND2x2\2/' \
+	  $(EQUIV_TOP_ECO)/inputs/netlist.v > $(EQUIV_TOP_ECO_FAULT)/inputs/netlist.v
+	test "$$(diff $(EQUIV_TOP_ECO)/inputs/netlist.v $(EQUIV_TOP_ECO_FAULT)/inputs/netlist.v | grep -c '^>')" = 1
+	@$(call run_equiv,$(EQUIV_TOP_ECO_FAULT))
+	@status=$$(cat $(EQUIV_TOP_ECO_FAULT)/status); seconds=$$(cat $(EQUIV_TOP_ECO_FAULT)/seconds); \
+	if [ "$$status" = 1 ]; then echo "EQUIV PASS the changed decision gate is found ($$seconds s)"; \
+	else echo "EQUIV FAIL the changed decision gate gave exit $$status, not 1 ($$seconds s)"; exit 1; fi
