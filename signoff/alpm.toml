@@ -38,6 +38,14 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken through its own two-flop synchronizer"
 
+# In shift mode scan_en is free, so the same reset inputs are timed there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+to = ["u_reset.u_core_reset_sync.u_sync.stage1", "u_reset.u_apb_reset_sync.u_sync.stage1"]
+modes = ["shift"]
+reason = "the test controller holds both resets inactive while it shifts; an assertion still enters only its own two-flop synchronizer, as in functional mode"
+
 # APB handshake between the two clocks
 [[crossing]]
 scheme = "synchroniser"
@@ -71,8 +79,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties the top's scan outputs low"
 
-# Each slice draws 24.44 mW on the workload by its own sign-off run, and all
+# Each slice draws 24.46 mW on the workload by its own sign-off run, and all
 # four pipes run alike. A top run counted the slices at zero in its power and
 # IR drop, so the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 24.44 }
+macro_mw = { alpm_slice = 24.46 }
