@@ -1,18 +1,19 @@
 Dalaba-ALPM integration notes
 =============================
 
-Dalaba-ALPM is delivered as a hard block ``alpm`` of about 450 by 300 um on
+Dalaba-ALPM is delivered as a hard block ``alpm`` of about 440 by 290 um on
 ASAP7. It serves the longest-prefix-match lookups of four packet pipes, takes
 table updates from the table DMA on a 64-bit stream and has an APB port for
 control and status. The ports and their behaviour are defined in
 *Dalaba-ALPM interface*, and the design in *Dalaba-ALPM specification*. This
-document covers what the chip must provide at the block's boundary.
+document covers what the chip must provide at the block's boundary and what
+the hand-off views contain.
 
-Two revisions are delivered with the same ports and outline. The base revision
-commits table changes in reserved slots only. The late-change revision also
-has ``CTRL`` bit 1, which lets the engine commit in cycles in which no pipe
-presents a lookup. Software should leave that bit at 0 until the packet
-pipeline is confirmed to align its idle cycles across the pipes.
+Two revisions are delivered with the same ports, pins, outline and keep-out.
+The base revision commits table changes in reserved slots only. The
+late-change revision also has ``CTRL`` bit 1 (``IDLE_COMMIT``), which lets
+the engine commit in cycles in which no pipe presents a lookup. Both contain
+the same hardened slice ``alpm_slice``, placed four times.
 
 Clocks
 ------
@@ -37,9 +38,15 @@ The two clocks are asynchronous to each other, and every crossing between
 them is inside the block. The chip may run them from unrelated sources. The
 block was closed with 25 ps of setup uncertainty and 8 ps of hold uncertainty
 on both clocks, so the jitter and skew of the chip's clocks at the pins must
-fit within those figures. The
-block's clock insertion delay is in its Liberty view, and the chip should
-balance its own registers that talk to the block against it.
+fit within those figures.
+
+Each clock has its own tree inside the block. The port budgets below count
+from the mean arrival of the clock at the block's registers, and the
+hand-off SDC fixes that point by naming one register near the mean as the
+reference pin of every port delay. The chip should balance its own registers
+that talk to the block against that arrival. ``make handoff`` prints it for
+each clock and corner in the log of the SDC step. The top's Liberty views
+give the earliest and the latest clock sink instead.
 
 Resets
 ------
@@ -71,7 +78,9 @@ Reserved slots
 The packet pipes must leave one cycle in every 32 free for table writes.
 In that cycle every pipe drives ``lkp{p}_req_slot`` = 1 with
 ``lkp{p}_req_valid`` = 0, and all four pipes do so in the same cycle. Key and
-tag are ignored in a slot. Each pipe then delivers 31 lookups per 32 cycles.
+tag are ignored in a slot. Each pipe then delivers 31 lookups per 32 cycles,
+and each lookup's result comes exactly 14 cycles after its request, with no
+backpressure.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +94,12 @@ tag are ignored in a slot. Each pipe then delivers 31 lookups per 32 cycles.
      - Nothing is written in that cycle, and ``ERRORS.SLOT_MISMATCH`` is set.
    * - Leave out slots, or space them further apart
      - Lookups are correct, but updates wait for the next slot and the update
-       queue can fill.
+       queue can fill, so ``upd_ready`` stays low longer.
 
 The block does not count the 32-cycle frame itself. Slots closer together
-than one in 32 work, but each costs a lookup cycle on every pipe.
+than one in 32 work, but each costs a lookup cycle on every pipe. Line writes
+land only in slots in both revisions, so the pipes must keep presenting slots
+when the late-change revision's ``IDLE_COMMIT`` is set.
 
 I/O budgets
 -----------
@@ -124,12 +135,36 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
      - ``apb_*``
      - North
      - 2.0 ns
-   * - Clock, reset and scan
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - Reset and scan chains
+     - ``rst_n``, ``scan_in``, ``scan_out``
      - South
-     - 30% of the period (3.0 ns at the 10 ns shift clock)
+     - 30% of the period (267 ps in functional mode, 3.0 ns in shift)
+   * - Scan enable
+     - ``scan_en``
+     - South
+     - 3.0 ns in shift, not timed in functional mode
 
-The order of the pins along each edge is given in the pin order view.
+In scan shift every port has 30% of the 10 ns period. The order of the pins
+along each edge is given in the pin order view.
+
+Scan and the test controller
+----------------------------
+
+The block has 20 scan chains on ``scan_in`` and ``scan_out``, each within one
+clock domain and one level. Chains 0 to 18 are clocked by ``clk`` and chain 19
+by ``apb_pclk`` (*Dalaba-ALPM interface*, section "Ports"), so both clocks
+must run during shift. ``scan_en`` selects the scan input of every scan
+flip-flop and opens every clock gate of the block. The two-flop
+synchronizers are not on any chain.
+
+The test controller must hold ``scan_en`` at 0 throughout functional
+operation and drive it to 1 only while the chains shift. Functional mode
+holds it at 0 by case analysis, so its paths are not timed at 1.125 GHz.
+Shift mode times it as an ordinary input against the 10 ns clocks with the
+30% port budget, so the controller may change ``scan_en`` only while the
+clocks are stopped, or at least one 10 ns shift period before the next
+capture or shift edge. Capture uses the functional clocks, and there is no
+at-speed shift or capture.
 
 Process and voltage monitor keep-out
 ------------------------------------
@@ -139,7 +174,8 @@ of its centre for the chip's process and voltage monitor. No standard cells
 and no M1 to M4 wiring of the block lie inside it. The block's M5 to M7
 signal wires and its M7 power straps do cross it, so the monitor must connect
 on M1 to M4 inside the area or from above M7. The keep-out view gives the
-exact rectangle.
+exact rectangle in the block's coordinates, once as a placement blockage and
+once for each layer it blocks.
 
 Power
 -----
@@ -152,42 +188,166 @@ of that. The block's SRAM current is given in *Dalaba-ALPM specification*,
 section "Power", and the total power of the sustained workload is in the
 runs table.
 
-Scan
-----
-
-The block has 20 scan chains on ``scan_in`` and ``scan_out``, each within one
-clock domain and one level. Chains 0 to 18 are clocked by ``clk`` and chain 19
-by ``apb_pclk`` (*Dalaba-ALPM interface*, section "Ports"), so both clocks
-must run during shift. ``scan_en`` is 1 during shift and 0 in functional
-operation, and it also opens every clock gate of the block. Capture uses the
-functional clocks. The reset synchronizers are not on any chain.
-
 Hand-off views
 --------------
 
-Each view is built by a ``make`` target of the repository, whose names are
-listed in the README, for both revisions.
+``make handoff`` builds the views of one revision (``REVISION=base``, the
+default, or ``REVISION=eco``) into ``build/handoff/<revision>/``, with one
+folder for each level. Every view is made from the level's final routed
+database. The base slice comes from ``build/alpm_slice``, the base top from
+``build/alpm`` and the late-change top from ``build/alpm_eco``, the ECO
+stage's database on the base top. The late-change revision's slice views are
+copies of the base's. ``SHA256SUMS`` in each revision's folder lists the
+checksum of every view.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
 
-   * - View
+   * - File (``alpm`` and ``alpm_slice``)
      - Contents
-   * - GDS
-     - The merged layout of ``alpm`` with the four slices and the SRAMs
-   * - LEF
-     - The abstract of ``alpm`` with its pins, blockages and M7 supply straps
-   * - Liberty
-     - Timing views of ``alpm`` at the slow and fast corners
-   * - Netlist
-     - The routed Verilog netlist of ``alpm`` and of ``alpm_slice``
-   * - SPEF
-     - Extracted parasitics of both levels at each corner
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes
-   * - Slice abstract
-     - LEF and Liberty of ``alpm_slice``
-   * - Pin order
-     - The order of the pins along each edge
-   * - Keep-out view
-     - The monitor's keep-out rectangle and the layers it blocks
+   * - ``alpm.gds``
+     - The merged layout, with the four slices and the SRAMs
+   * - ``alpm.lef``
+     - Abstract with the signal pins, the M7 supply straps and every layer in
+       use blocked over the whole outline
+   * - ``alpm.lib``, ``alpm_fast.lib``, ``alpm_typical.lib``
+     - Timing models at SS (0.63 V, 100 C), FF and TT. Each is written in a
+       session of its own corner, with the slices timed by their own views,
+       from the functional SDC without its driving cells, which the model
+       would otherwise count into every arc from a port. The models keep the
+       port timing only, since the clock-crossing exceptions lie inside the
+       block.
+   * - ``alpm.v``
+     - The routed netlist without tap, filler and decap cells and without
+       supply connections. The slices are instances of ``alpm_slice``.
+   * - ``alpm.spef``
+     - Parasitics extracted from the routed layout. ASAP7 has one set of
+       extraction rules, so the file serves every corner.
+   * - ``alpm_func.sdc``, ``alpm_shift.sdc``
+     - The constraints of each mode, with every port delay resolved against
+       its reference register
+   * - ``alpm_pins.csv``
+     - The pin order: edge, position along the edge in um (west and east
+       from south to north, north and south from west to east), pin and layer
+   * - ``alpm_keepout.def``
+     - The monitor's keep-out with the layers it blocks, in DEF, on the
+       block's outline (top level only)
+
+The slice's folder holds the same views of ``alpm_slice``, whose LEF and
+Liberty are the ones that the top was closed with.
+
+The block's own constraints count the port budgets from the mean clock
+arrival, which a procedure of the sign-off tools measures on the layout while
+the SDC is read. The hand-off SDC stands alone instead. It is written by
+OpenSTA's ``write_sdc`` after the block's SDC has been read on the hand-off
+netlist and parasitics at SS, FF and TT together, so one reference register
+serves all three Liberty views. Clocks are propagated, and the driving cell
+is named without a library so that it is found at any corner. Read the SPEF
+after the SDC, since port loads set later are timed wrongly until the
+parasitics are read again.
+
+``make handoff-check`` reads each mode's SDC of each level in a fresh timer
+session at SS and at FF, with only the kit's Liberty and the hand-off netlist,
+SPEF and slice Liberty. It fails on any warning or error from those files, on
+any line that still calls that procedure, and on a worst slack other
+than the one seen when the SDC was written. ``make handoff-check-fault``
+shows it failing on a copy with an unresolved port delay and on a copy whose
+reference register does not exist. ``make handoff-compare`` builds both
+revisions and compares, byte for byte, the views that they must share: every
+slice view, the top's LEF, the pin order and the keep-out view.
+``make handoff-compare-fault`` shows the comparison failing once one pin has
+moved.
+
+The views in this delivery are built by ``make signoff`` (``make handoff``
+for both revisions) from a clean checkout of the release commit that the
+README names, and the run that built them is recorded in the runs folder.
+
+Estimates
+---------
+
+The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram_32x46``)
+have a typical view only, which is read at every corner with a derate of 10%
+each way in place of 5%. These figures rest on them and are estimates:
+
+* Setup and hold of the paths that start or end at an SRAM pin, at every
+  corner, in the block's sign-off and in the Liberty views.
+* The SRAMs' power, which is taken from the specification's figures for each
+  macro and not from a characterized view, and with it the block's total
+  power.
+* The static IR drop, which carries those SRAM currents.
+
+Late-change revision
+--------------------
+
+The late-change revision adds ``CTRL`` bit 1, ``IDLE_COMMIT``, read and
+written at offset 0x000 beside ``ENABLE`` and reset to 0 by ``apb_presetn``.
+The base revision reads it as 0. With the bit set, a commit can also issue in
+an idle cycle, a cycle in which ``lkp{p}_req_valid`` is 0 on all four pipes.
+Such a commit issues only when no line write waits ahead of it, and at the
+ports it acts as one in a slot (*Dalaba-ALPM interface*, section
+"Late-change revision").
+
+Software must leave the bit at 0 until the packet-pipeline owner has
+confirmed that the pipes' idle cycles align. An idle cycle counts only when
+all four pipes are idle together, so with unaligned idle cycles the bit
+gains nothing and commits wait for slots as in the base revision. Once the
+alignment is confirmed, the owner may set or clear the bit at any time, in
+traffic and with commands queued. A write is in effect in the core by the
+second core cycle after its APB access completes.
+
+The revision is an ECO on the base's routed top. The slices, the clock tree,
+the pins, the outline and the keep-out are those of the base, and
+``make handoff-compare`` holds the shared views to that. The ECO stage's
+report of the run that made the late-change views
+(``build/alpm_eco/reports/late_change.rpt``) lists 24 cells added to the top
+and none moved, resized or removed. The two new ``clk`` flip-flops sit on an
+existing ``clk`` leaf and the new ``apb_pclk`` flip-flop on an existing
+``apb_pclk`` leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Instances
+     - Cells
+     - Function
+   * - ``u_apb.ctrl_idle_commit$_DFFE_PP_``
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``CTRL.IDLE_COMMIT``, in scan chain 19 between
+       ``u_apb.ctrl_enable`` and ``u_apb.request``
+   * - ``ctrl_idle_commit_gate``
+     - ``INVx1_ASAP7_75t_R``
+     - True output of the bit, since the scan flip-flop has only QN
+   * - ``ctrl_select_low_gate``, ``ctrl_address_upper_gate``,
+       ``ctrl_address_lower_gate``, ``ctrl_port_miss_gate``,
+       ``ctrl_local_miss_gate``, ``ctrl_setup_gate``, ``ctrl_access_gate``
+     - ``INVx1``, ``OR4x1``, ``OR4x1``, ``OR4x2``, ``OR2x2``, ``NOR3x1``,
+       ``AND3x1`` (all ``_ASAP7_75t_R``)
+     - Decode of an APB access to ``CTRL``
+   * - ``ctrl_write_gate``, ``ctrl_idle_commit_keep_gate``,
+       ``ctrl_idle_commit_next_gate``
+     - ``AND2x2``, ``NOR2x1``, ``AO22x1`` (``_R``)
+     - Load of ``apb_pwdata[1]`` on a write, hold otherwise
+   * - ``ctrl_read_enable_gate``, ``ctrl_idle_commit_read_gate``,
+       ``read_data_1_next_gate``
+     - ``INVx1``, ``AND3x1``, ``OR2x2`` (``_R``)
+     - Readback into bit 1 of the read data
+   * - ``u_core_regs.u_idle_commit_sync.stage1$_DFF_P_``,
+       ``idle_commit_first_gate``,
+       ``u_core_regs.u_idle_commit_sync.q$_DFF_P_``
+     - ``DFFHQNx1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``,
+       ``DFFHQNx1_ASAP7_75t_L``
+     - Two-flop synchronizer into ``clk``, on no scan chain like the other
+       synchronizers
+   * - ``idle_commit_any_valid_gate``, ``idle_commit_idle_gate``
+     - ``OR4x1``, ``NOR2x1`` (``_L``)
+     - Idle cycle: no ``lkp{p}_req_valid`` on the four pipes while the
+       synchronized bit is set
+   * - ``idle_commit_clear_ahead_gate``, ``idle_commit_ready_gate``,
+       ``idle_commit_issue_gate``
+     - ``OR2x2``, ``NOR2x1``, ``AND4x1`` (``_L``)
+     - Commit at the head of the work with no line write ahead of it
+   * - ``bc_pivot_we_next_gate``
+     - ``OR2x2_ASAP7_75t_L``
+     - OR of the idle-cycle commit into the decision register's input
