@@ -23,7 +23,7 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # slices' own included. The top's parasitics are read once more after the
 # constraints, since their output loads are timed wrongly until then.
 set ::clock_tree_built [expr {$::env(CLOCK_TREE) ? 1 : 0}]
-read_sdc $::env(SDC)
+foreach sdc $::env(SDC) { read_sdc $sdc }
 read_spef $::env(TOP_SPEF)
 
 file mkdir $build_dir/reports
@@ -98,6 +98,20 @@ if {$mode eq "func"} {
     [expr {$spread <= 10.0 ? "PASS" : "FAIL"}] $spread]
   report_block "Skew over the whole clk tree" { report_clock_skew -clock clk -digits 1 }
   report_block "Skew over the whole clk tree, hold" { report_clock_skew -hold -clock clk -digits 1 }
+}
+
+# Commit term
+# The decision register's input, which the late change extends by the idle
+# term from the valid inputs.
+if {$mode eq "func"} {
+  set commit_pin [get_pins -of_objects [get_cells u_slot_decision.bc_pivot_we*] -filter "direction == input && name == D"]
+  set commit_slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -to $commit_pin] 0]
+    if {$path eq ""} { error "flat timing: no $side path to the decision register" }
+    lappend commit_slacks [sta::time_sta_ui [$path slack]]
+  }
+  report_line [format "\nCommit term: setup %.1f ps, hold %.1f ps at %s" {*}$commit_slacks [get_full_name $commit_pin]]
 }
 
 # Worst slack across the slice edge, for comparison with the top's own timing

@@ -8,7 +8,7 @@ ECO_CROSSING_SDC ?= constraints/alpm_eco_crossings.sdc
 late_change_env = FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) SDC=$(ECO_SDC) \
   CROSSING_SDC=$(ECO_CROSSING_SDC) FLOW_VT='$(FLOW_VT)' SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
-.PHONY: late-change gds-late-change
+.PHONY: late-change gds-late-change flat-timing-eco flat-timing-check-eco
 
 # The change on the base's final database
 # The base is read by checksum only, so this target never starts the base flow.
@@ -36,3 +36,29 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sum
 	$(call run_logged,FLOW_VT='$(FLOW_VT)' klayout -zz -r flow/top/gds.py -rd def_file=$(ECO_BUILD)/final.def \
 	  -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS) -rd gds_file=$@,gds)
 	grep -E '^GDS:' $(@D)/logs/gds.log
+
+# Flat timing of the revision with the four slices, both modes and corners
+FLAT_ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_BUILD)/reports/flat_$(mode)_$(corner).rpt))
+
+flat-timing-eco: $(FLAT_ECO_REPORTS)
+
+$(ECO_BUILD)/reports/flat_%.rpt: $(ECO_BUILD)/final.odb constraints/alpm_func.sdc constraints/alpm_shift.sdc \
+    $(ECO_CROSSING_SDC) flow/flat_timing.tcl flow/boundary.tcl flow/common.tcl flow-force
+	mkdir -p $(ECO_BUILD)/logs $(@D)
+	test -s $(SLICE_BUILD)/final.v && test -s $(SLICE_BUILD)/final.spef
+	FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) FLOW_VT='$(FLOW_VT)' MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC="constraints/alpm_$(word 1,$(subst _, ,$*)).sdc $(ECO_CROSSING_SDC)" CLOCK_TREE=1 \
+	  TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef \
+	  SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SLICE_BUILD)/final.spef \
+	  $(PNR) flow/flat_timing.tcl > $(ECO_BUILD)/logs/flat_$*.log 2>&1 || \
+	  { tail -n 40 $(ECO_BUILD)/logs/flat_$*.log; echo "flat timing failed, see $(ECO_BUILD)/logs/flat_$*.log"; exit 1; }
+	sed -n '/^Flat timing/,/hold  WNS/p' $@
+
+flat-timing-check-eco: flat-timing-eco
+	@failed=0; \
+	if grep -H -E 'WNS +-' $(FLAT_ECO_REPORTS); then failed=1; fi; \
+	for report in $(filter %/flat_func_SS.rpt %/flat_func_FF.rpt,$(FLAT_ECO_REPORTS)); do \
+	  grep -H '^Clock balance: PASS' $$report || { grep -H '^Clock balance' $$report || echo "$$report: no clock balance line"; failed=1; }; \
+	done; \
+	grep -H '^Commit term' $(FLAT_ECO_REPORTS) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "flat timing of the late change: PASS"; else echo "flat timing of the late change: FAIL"; exit 1; fi
