@@ -23,9 +23,13 @@ include eco/eco.mk
 include flow/late_change.mk
 include tools/equiv.mk
 
-.PHONY: all vectors ci ci-function ci-flow ci-early signoff signoff-function flat-timing-check lock clean
+.PHONY: all vectors ci ci-function ci-flow ci-early signoff signoff-function flat-timing-check faults lock clean
 
-all: vectors bench place-slice place-top handoff
+all: vectors bench
+	$(MAKE) gds-slice views-slice
+	$(MAKE) gds-top eco-sources synth-top-hier-eco late-change gds-late-change
+	$(MAKE) handoff
+	$(MAKE) handoff REVISION=eco
 
 # Test vectors from the reference model
 vectors:
@@ -62,22 +66,39 @@ ci-early: ci-flow
 	signoff run signoff/alpm_slice.toml --early $(SLICE_BUILD)/global.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/alpm.toml --early $(TOP_BUILD)/hier/netlist.v --out $(BUILD)/signoff/early_top
 
-# Full sign-off: both levels to GDS and their hand-off views, then the project's
-# own checks and the sign-off command on each level. Every step runs; the
-# target fails at the end if any step failed.
+# Full sign-off: both levels of the base to GDS, the late-change revision on
+# the base's routed top, the hand-off views of both revisions, then the
+# project's own checks and the sign-off command on every level of both. The
+# revision's slice is the base's. Every step runs; the target fails at the end
+# if any step failed.
 SIGNOFF_STEPS := \
   "$(MAKE) gds-slice views-slice" \
-  "$(MAKE) gds-top handoff" \
-  "$(MAKE) flat-timing-check" \
+  "$(MAKE) gds-top" \
+  "$(MAKE) eco-sources synth-top-hier-eco late-change gds-late-change" \
+  "$(MAKE) handoff handoff-check" \
+  "$(MAKE) handoff handoff-check REVISION=eco" \
+  "$(MAKE) handoff-compare" \
+  "$(MAKE) flat-timing-check view-error" \
+  "$(MAKE) flat-timing-check-eco" \
   "$(MAKE) check-floorplan CHECK_STAGE=final" \
   "$(MAKE) check-floorplan-top CHECK_TOP_STAGE=final" \
-  "$(MAKE) scan-sim-slice scan-sim-top" \
+  "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco" \
   "$(MAKE) reset-sim" \
-  "$(MAKE) equiv-slice" \
+  "$(MAKE) equiv-slice equiv-top-eco" \
+  "$(MAKE) bench-eco" \
+  "$(MAKE) faults" \
   "signoff run signoff/alpm_slice.toml -j 8" \
-  "signoff run signoff/alpm.toml -j 8"
+  "signoff run signoff/alpm.toml -j 8" \
+  "signoff run signoff/alpm_eco.toml -j 8"
 
-# Flat timing passes only with no negative setup or hold slack in any mode or corner.
+# Each of the project's own checks fails once on a planted fault.
+faults:
+	$(MAKE) check-floorplan-fault CHECK_STAGE=final
+	$(MAKE) check-floorplan-top-fault CHECK_TOP_STAGE=final
+	$(MAKE) scan-sim-fault reset-sim-fault
+	$(MAKE) equiv-slice-fault equiv-top-eco-fault
+	$(MAKE) handoff-check-fault handoff-compare-fault
+
 # The clock balance line must stand in both functional reports.
 flat-timing-check: flat-timing
 	@failed=0; \

@@ -62,3 +62,17 @@ flat-timing-check-eco: flat-timing-eco
 	done; \
 	grep -H '^Commit term' $(FLAT_ECO_REPORTS) || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "flat timing of the late change: PASS"; else echo "flat timing of the late change: FAIL"; exit 1; fi
+
+# Scan shift simulation of the revision's top with the four slices
+# (scan_sim and the cell models come from tests/scan/scan.mk)
+SCAN_ECO_NETLIST := $(SCAN_DIR)/alpm_eco/final.v
+
+$(SCAN_ECO_NETLIST): $(ECO_BUILD)/final.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(@D)/write_final.log 2>&1 || \
+	  { cat $(@D)/write_final.log; exit 1; }
+
+.PHONY: scan-sim-top-eco
+scan-sim-top-eco: $(SCAN_ECO_NETLIST) $(SCAN_SLICE_NETLIST) $(VT_CELL_MODELS) tests/scan/scan_shift_check.sv tests/scan/scan_top_tb.sv
+	$(call scan_sim,$(SCAN_DIR)/top_eco_run,scan_top_tb,$(SCAN_ECO_NETLIST) $(SCAN_SLICE_NETLIST),$$(( $(call scan_flops,$(SCAN_ECO_NETLIST)) + 4 * $(call scan_flops,$(SCAN_SLICE_NETLIST)) )),alpm late change with alpm_slice $(SCAN_SLICE_STAGE))
+	@test "$$(cat $(SCAN_DIR)/top_eco_run/verdict)" = PASS
