@@ -542,7 +542,10 @@ The slice's four SRAMs take 3 x (16.72 x 84.0) + 16.72 x 42.0 = 4,916 um2,
 31% of the 15,625 um2 outline. At 52% utilization with the macros counted,
 the standard cells get 0.52 x 15,625 - 4,916 = 3,209 um2, about 0.14 um2 a
 cell at the first estimate of 23,000 cells. The slice came out at about half
-that, so its core is 117.5 x 116.6 um at 52%.
+that. Its core is sized for 52% of the routed slice, counting the 18% that
+the clock tree, hold and repair buffers and taps add to the netlist's cells,
+and came out at 119.7 x 121.0 um with the routed slice at 52.0% (runs table,
+slice outline). The top around it is 438.9 x 291.6 um.
 
 The slice is drawn for ``u_slice0``. The four SRAMs stand upright in a band
 along the north edge, ordered leaf, L2 bank 1, L2 bank 0 and L1 from west to
@@ -732,8 +735,8 @@ The first estimate was 23,000 cells per slice and 12,000 at the top at
 ``PIVOTS`` = 32, that is 104,000 cells and 4 x 4 + 7 = 23 SRAMs. Synthesis at
 full size gives about 12,000 cells per slice (3,743 registers) and about
 6,100 for the top's own logic (1,482 registers), and the routed slice holds
-15,933 placed cells with its clock tree, hold buffers and scan enable tree.
-The block is therefore about 4 x 16,000 + 8,000 = 72,000 placed cells, and
+15,930 placed cells with its clock tree, hold buffers and scan enable tree.
+The block is therefore about 4 x 16,000 + 9,000 = 73,000 placed cells, and
 the estimates above are replaced by these figures (runs table, first
 synthesis and placement of the slice). ``PIVOTS`` stays at 32, the top of its
 range of 24 to 32 and the value nearest the first estimate. The pivot count
@@ -756,7 +759,7 @@ ceiling and not as the planned size.
      - 46,000
    * - ``alpm`` (own logic)
      - 12,000
-     - 6,167
+     - 6,123
      - 24,000
 
 Late change

@@ -241,6 +241,12 @@ handoff-compare-fault:
 	  echo "handoff-compare passed a moved pin"; exit 1; \
 	else echo "handoff-compare failed the moved pin, as it must"; fi
 
-# README picture of the routed top
+# README pictures of the routed levels
+.PHONY: pictures
+pictures: doc/alpm_layout.png doc/alpm_slice_layout.png
+
 doc/alpm_layout.png: $(TOP_BUILD)/final.def flow/layout_picture.tcl
 	$(top_env) PICTURE_FILE=$@ $(PICTURE) flow/layout_picture.tcl
+
+doc/alpm_slice_layout.png: $(SLICE_BUILD)/final.def flow/layout_picture.tcl
+	FLOW_DIR=flow BUILD_DIR=$(SLICE_BUILD) FLOW_VT='$(FLOW_VT)' PICTURE_FILE=$@ $(PICTURE) flow/layout_picture.tcl

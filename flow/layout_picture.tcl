@@ -1,8 +1,8 @@
-# Picture of the routed top for the README (doc/alpm_layout.png)
+# Picture of a routed level for the README (doc/*_layout.png)
 source $::env(FLOW_DIR)/common.tcl
 
 read_physical_libraries
-read_lef $::env(SLICE_LEF)
+if {[info exists ::env(SLICE_LEF)]} { read_lef $::env(SLICE_LEF) }
 read_def $build_dir/final.def
 
 # The supply straps would cover the signal routing at this size.
