@@ -1,30 +1,46 @@
 name,figure,value
 alpm,bench_latency_cycles,14
 alpm,bench_lookups_per_frame,124
-alpm,cell_area_um2,1357.49
-alpm,core_area_um2,118758
-alpm,die_area_um2,120283
-alpm,excepted_endpoints,474
-alpm,exceptions,17
-alpm,hold_slack_ns,0.007982
-alpm,max_delays_ns,27.0445
+alpm,cell_area_um2,1235.28
+alpm,core_area_um2,126413
+alpm,die_area_um2,127987
+alpm,excepted_endpoints,360
+alpm,exceptions,15
+alpm,hold_slack_ns,0.007531
+alpm,max_delays_ns,22.0445
 alpm,period_ns,0.8889
-alpm,power_mw,131.477
-alpm,setup_slack_ns,0.045562
-alpm,synth_cells,6172
-alpm,timed_endpoints,11227
-alpm,wire_length_um,169630
+alpm,power_mw,131.591
+alpm,setup_slack_ns,0.042036
+alpm,synth_cells,6112
+alpm,timed_endpoints,11223
+alpm,wire_length_um,181493
+alpm_eco,bench_latency_cycles,14
+alpm_eco,bench_lookups_per_frame,124
+alpm_eco,cell_area_um2,1238.09
+alpm_eco,core_area_um2,126413
+alpm_eco,die_area_um2,127987
+alpm_eco,eco_cells,24
+alpm_eco,excepted_endpoints,364
+alpm_eco,exceptions,17
+alpm_eco,hold_slack_ns,0.007578
+alpm_eco,max_delays_ns,22.0445
+alpm_eco,period_ns,0.8889
+alpm_eco,power_mw,131.596
+alpm_eco,setup_slack_ns,0.042061
+alpm_eco,synth_cells,6165
+alpm_eco,timed_endpoints,11232
+alpm_eco,wire_length_um,181813
 alpm_slice,bench_latency_cycles,14
 alpm_slice,bench_lookups_per_frame,124
-alpm_slice,cell_area_um2,2563.02
-alpm_slice,core_area_um2,13705.7
-alpm_slice,die_area_um2,14735.8
+alpm_slice,cell_area_um2,2572.89
+alpm_slice,core_area_um2,14474.6
+alpm_slice,die_area_um2,15532.7
 alpm_slice,excepted_endpoints,0
 alpm_slice,exceptions,1
-alpm_slice,hold_slack_ns,0.006925
+alpm_slice,hold_slack_ns,0.003581
 alpm_slice,period_ns,0.8889
-alpm_slice,power_mw,24.4356
-alpm_slice,setup_slack_ns,0.129187
+alpm_slice,power_mw,24.4564
+alpm_slice,setup_slack_ns,0.075688
 alpm_slice,synth_cells,12021
 alpm_slice,timed_endpoints,19849
-alpm_slice,wire_length_um,151774
+alpm_slice,wire_length_um,144624
