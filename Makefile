@@ -23,7 +23,7 @@ include eco/eco.mk
 include flow/late_change.mk
 include tools/equiv.mk
 
-.PHONY: all vectors ci ci-function ci-flow ci-early signoff signoff-function flat-timing-check faults lock clean
+.PHONY: all vectors ci ci-function ci-flow ci-early signoff signoff-tops signoff-function flat-timing-check faults lock clean
 
 all: vectors bench
 	$(MAKE) gds-slice views-slice
@@ -88,8 +88,18 @@ SIGNOFF_STEPS := \
   "$(MAKE) bench-eco" \
   "$(MAKE) faults" \
   "signoff run signoff/alpm_slice.toml -j 8" \
-  "signoff run signoff/alpm.toml -j 8" \
-  "signoff run signoff/alpm_eco.toml -j 8"
+  "$(MAKE) signoff-tops"
+
+# The two tops are signed off side by side, each with six threads, after the
+# slice's own run, which their levels check needs. Each run's lines are shown
+# once both have ended.
+signoff-tops:
+	@mkdir -p $(BUILD)/signoff/logs
+	@signoff run signoff/alpm.toml -j 6 > $(BUILD)/signoff/logs/alpm.log 2>&1 & base=$$!; \
+	signoff run signoff/alpm_eco.toml -j 6 > $(BUILD)/signoff/logs/alpm_eco.log 2>&1; eco=$$?; \
+	wait $$base; base=$$?; \
+	cat $(BUILD)/signoff/logs/alpm.log $(BUILD)/signoff/logs/alpm_eco.log; \
+	test $$base -eq 0 && test $$eco -eq 0
 
 # Each of the project's own checks fails once on a planted fault.
 faults:
