@@ -14,9 +14,13 @@ module alpm_tb;
   localparam int SLOT_OFFSET = 5;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_LOOKUPS = 12288;
-  localparam int MAX_PHASES = 40;
+  localparam int MAX_PHASES = 80;
   localparam int MAX_DEBUG = 32;
-  localparam int WATCHDOG_CYCLES = 300000;
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  // A core-register access takes about four APB cycles. A debug read waits
+  // for a free master-memory cycle as well, so the bound leaves room for that.
+  localparam int APB_WAIT_LIMIT = 32;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] ID = 12'h004;
@@ -40,12 +44,16 @@ module alpm_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_IDLE_GAP = 3;
   localparam int MODE_COUNTED = 4;
+  localparam int MODE_TIMED = 5;
 
-  // Phase flags, with the lookup pipes in bits 7:4 and a reset offset in 15:8
+  // Phase flags, with the lookup pipes in bits 7:4 and a reset or lookup
+  // offset in 15:8. Bit 37 of the phase word marks a phase whose lookups come
+  // only at that offset before each slot.
   localparam int FLAG_NO_LOOKUPS = 1;
   localparam int FLAG_PULSE = 2;
   localparam int FLAG_LONG_RESET = 4;
   localparam int FLAG_COUNTERS_SET = 8;
+  localparam int PHASE_TIMED_BIT = 37;
 
   // clocks
 
@@ -163,6 +171,12 @@ module alpm_tb;
       $display("ERROR (cycle %0d): %s", cycle, message);
   endtask
 
+  // A check after which the run cannot go on meaningfully ends it at once.
+  task automatic fatal(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
   // bench state
 
   longint cycle = 0;
@@ -185,6 +199,8 @@ module alpm_tb;
   int lookup_mode = MODE_OFF;
   logic [3:0] lookup_pipes = 4'hF;
   int lookup_density = 100;
+  int lookup_offset = 0;
+  int phase_limit = 4000;
   int counted_left [4];
   int lookup_start = 0;
   int lookup_count = 0;
@@ -238,6 +254,7 @@ module alpm_tb;
   bit core_reset_pending_flush = 1'b0;
   longint apb_reset_f = -1;
   longint apb_reset_e = -1;
+  int apb_max_wait = 0;
 
   logic [4:0] exp_errors = '0;
   longint exp_line_writes = 0;
@@ -277,6 +294,8 @@ module alpm_tb;
         return !slot_cycle(at + 4);
       MODE_COUNTED:
         return counted_left[pipe] > 0;
+      MODE_TIMED:
+        return slot_cycle(at + lookup_offset);
       default:
         return 1'b0;
     endcase
@@ -568,7 +587,9 @@ module alpm_tb;
   task automatic apb_access_now(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output logic error);
     int waited;
+    string kind;
 
+    kind = write ? "write" : "read";
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -583,11 +604,12 @@ module alpm_tb;
       if (apb_pready === 1'b1)
         break;
       waited++;
-      if (waited > 400) begin
-        fail($sformatf("APB access to %03x never completed", address));
-        break;
-      end
+      if (waited >= APB_WAIT_LIMIT)
+        fatal($sformatf("apb: no response to %s of 0x%03x within %0d APB cycles", kind, address,
+                        APB_WAIT_LIMIT));
     end
+    if (waited > apb_max_wait)
+      apb_max_wait = waited;
     read_data = apb_prdata;
     error = apb_pslverr;
     @(posedge apb_pclk);
@@ -676,16 +698,18 @@ module alpm_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_words_sent(input int limit);
+  task automatic wait_words_taken(input int position, input int limit);
     int waited = 0;
-    while (upd_pos < upd_end) begin
+    while (upd_pos < position) begin
       @(posedge clk);
       waited++;
-      if (waited > limit) begin
-        fail($sformatf("update stream stalled at word %0d of %0d", upd_pos, upd_end));
-        upd_pos = upd_end;
-      end
+      if (waited > limit)
+        fatal($sformatf("update stream: word %0d of %0d not taken within %0d cycles", upd_pos, position, limit));
     end
+  endtask
+
+  task automatic wait_words_sent(input int limit);
+    wait_words_taken(upd_end, limit);
   endtask
 
   task automatic poll_reg(input logic [11:0] address, input longint target, input int limit, input string what);
@@ -700,10 +724,8 @@ module alpm_tb;
         fail($sformatf("%s reads %0d, beyond the expected %0d", what, value, target));
         return;
       end
-      if (cycle - start > limit) begin
-        fail($sformatf("%s stuck at %0d, expected %0d", what, value, target));
-        return;
-      end
+      if (cycle - start > limit)
+        fatal($sformatf("%s still %0d after %0d cycles, expected %0d", what, value, limit, target));
       wait_cycles(16);
     end
   endtask
@@ -730,6 +752,11 @@ module alpm_tb;
       exp_holds += longint'(entry[23:16]);
     upd_end = int'(entry[127:112]);
     upd_running = stream;
+
+    // One slot issues at least one item unless it is held, and an item can
+    // miss one slot while its version settles.
+    phase_limit = 4000 + 2 * FRAME * (int'(entry[79:64]) + int'(entry[63:48]) + int'(entry[47:40])
+                                      + (entry[23:16] == 8'hFF ? 16 : int'(entry[23:16])));
   endtask
 
   task automatic check_counters(input string where);
@@ -743,8 +770,8 @@ module alpm_tb;
   // The settled table is checked long enough for every pipe to send every key.
   task automatic finish_phase(input int index, input int exact_cycles);
     int covering;
-    wait_words_sent(40000);
-    poll_reg(FENCES, exp_fences, 40000, $sformatf("phase %0d: FENCES", index));
+    wait_words_sent(phase_limit);
+    poll_reg(FENCES, exp_fences, phase_limit, $sformatf("phase %0d: FENCES", index));
     exact_mode = 1'b1;
     covering = lookup_count + lookup_count / (FRAME - 1) + LATENCY + 4;
     wait_cycles(covering > exact_cycles ? covering : exact_cycles);
@@ -754,8 +781,12 @@ module alpm_tb;
   task automatic run_phase(input int index, input int exact_cycles);
     int saved_mode;
     saved_mode = lookup_mode;
-    if (phase_table[index + 1][0])
+    if (phase_table[index + 1][0]) begin
       lookup_mode = MODE_OFF;
+    end else if (phase_table[index + 1][PHASE_TIMED_BIT]) begin
+      lookup_mode = MODE_TIMED;
+      lookup_offset = int'(phase_table[index + 1][15:8]);
+    end
     begin_phase(index, 1'b1);
     finish_phase(index, exact_cycles);
     lookup_mode = saved_mode;
@@ -871,7 +902,8 @@ module alpm_tb;
     end
     if (results_seen == 0 && test_name != "queue_full")
       fail("no lookup result was checked");
-    $display("%s: %0d results checked, %0d errors, %0d cycles", test_name, results_seen, error_count, cycle);
+    $display("%s: %0d results checked, %0d errors, %0d cycles, longest APB wait %0d cycles", test_name,
+             results_seen, error_count, cycle, apb_max_wait);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -883,8 +915,7 @@ module alpm_tb;
 
   initial begin
     wait (cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
-    finish_run();
+    fatal($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
   end
 
   // runs
@@ -966,6 +997,8 @@ module alpm_tb;
     int filled;
     int last_position;
     int still;
+    int skip_cycles;
+    int fence_cycles;
 
     // engine stopped: fill the queue until it refuses
     lookup_mode = MODE_FULL;
@@ -999,6 +1032,48 @@ module alpm_tb;
     finish_phase(0, 64);
     check_debug_reads();
     expect_reg(STATUS, 32'h2, "STATUS after the queue drained");
+
+    // With no write in flight a FENCE has nothing to wait for, so a queue of
+    // fences must drain about as fast as a queue of skipped words.
+    drain_full_queue(1, skip_cycles);
+    write_reg(ERRORS, 32'h4);
+    exp_errors &= ~5'h04;
+    drain_full_queue(2, fence_cycles);
+    write_reg(ERRORS, 32'h4);
+    exp_errors &= ~5'h04;
+    $display("queue_full: a full queue drained in %0d cycles with 255 skipped words, %0d with 255 fences",
+             skip_cycles, fence_cycles);
+    if (fence_cycles > 2 * skip_cycles)
+      fail($sformatf("255 fences with no write in flight took %0d cycles to drain, 255 skipped words %0d",
+                     fence_cycles, skip_cycles));
+    expect_reg(ERRORS, 32'h0, "ERRORS after the skipped words");
+    expect_reg(STATUS, 32'h2, "STATUS after the fences");
+  endtask
+
+  // Fills the queue with a phase's 256 words while the engine is stopped, then
+  // gives the cycles from the enable to the last fence.
+  task automatic drain_full_queue(input int index, output int cycles);
+    logic [31:0] value;
+    longint start;
+
+    write_reg(CTRL, 32'h0);
+    begin_phase(index, 1'b1);
+    if (upd_end - upd_pos != 256)
+      fatal($sformatf("bench: phase %0d has %0d words, not a full queue", index, upd_end - upd_pos));
+    wait_words_sent(phase_limit);
+    wait_cycles(8);
+    start = cycle;
+    write_reg(CTRL, 32'h1);
+    forever begin
+      read_reg(FENCES, value);
+      if (longint'(value) >= exp_fences)
+        break;
+      if (cycle - start > phase_limit)
+        fatal($sformatf("phase %0d: FENCES still %0d after %0d cycles, expected %0d", index, value, phase_limit,
+                        exp_fences));
+    end
+    cycles = int'(cycle - start);
+    finish_phase(index, 32);
   endtask
 
   task automatic test_apb();
@@ -1168,7 +1243,7 @@ module alpm_tb;
         cut = word + 2;
     if (cut < 0)
       fail("bench: no line write to cut in the core reset phase");
-    wait (upd_pos >= cut);
+    wait_words_taken(cut, 4000);
     assert_core_reset();
 
     // from edge F + 2 the queue must not take a word: present the next stream

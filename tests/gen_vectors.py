@@ -27,6 +27,9 @@ COUNTERS_SET = 8
 PIPE_SHIFT = 4
 OFFSET_SHIFT = 8
 
+# Bit of the phase word for lookups only at the offset before each slot
+TIMED_BIT = 37
+
 
 def result_value(result):
     return result[0] << 16 | result[1]
@@ -63,7 +66,7 @@ class Scenario:
             keys.append(key)
         return keys
 
-    def phase(self, action, keys, flags=0, holds=0, routes_checked=True):
+    def phase(self, action, keys, flags=0, holds=0, routes_checked=True, timed=False):
         engine = self.engine
         first_word = len(self.software.words)
         counters = (engine.line_writes, engine.commits, engine.fences)
@@ -104,7 +107,7 @@ class Scenario:
             "end": len(self.software.words), "start": start, "count": len(keys),
             "line_writes": engine.line_writes - counters[0], "commits": engine.commits - counters[1],
             "fences": engine.fences - counters[2], "errors": raised, "stages": min(len(stages), STAGES) - 1,
-            "holds": holds, "flags": flags})
+            "holds": holds, "flags": flags, "timed": timed})
 
     def pulse_phase(self, words, keys, offset):
         """Words whose line write a one-cycle core reset cuts off before it lands."""
@@ -178,8 +181,8 @@ class Scenario:
             for phase in self.phases:
                 value = (phase["end"] << 112 | phase["start"] << 96 | phase["count"] << 80
                          | phase["line_writes"] << 64 | phase["commits"] << 48 | phase["fences"] << 40
-                         | phase["errors"] << 32 | phase["stages"] << 24 | phase["holds"] << 16
-                         | phase["flags"])
+                         | phase.get("timed", False) << TIMED_BIT | phase["errors"] << 32
+                         | phase["stages"] << 24 | phase["holds"] << 16 | phase["flags"])
                 out.write("%032x\n" % value)
         with open(os.path.join(OUTPUT, self.name + "_dbg.hex"), "w") as out:
             out.write(HEADER)
@@ -462,8 +465,11 @@ def configuration_phase(scenario, records, boundaries=True, extra=8):
     return keys
 
 
-def hold_case(scenario, index, keys, holds, pipes=0, source=None):
-    """Commit that retires entry `index`'s version, then at once a line write that reuses it."""
+def hold_case(scenario, index, keys, holds, pipes=0, source=None, offset=None):
+    """Commit that retires entry `index`'s version, then at once a line write that reuses it.
+
+    With `offset`, the pipes send one lookup `offset` cycles before each slot and none otherwise.
+    """
     software = scenario.software
     valid, key, length, bucket, gen = unpack_pivot(scenario.engine.master.pivots[index])
     old = bucket << 1 | gen
@@ -479,7 +485,8 @@ def hold_case(scenario, index, keys, holds, pipes=0, source=None):
         software.emit(word_copy(L1, source, old, old, 0))
         software.fence()
 
-    scenario.phase(action, keys, holds=holds, flags=pipes << PIPE_SHIFT, routes_checked=False)
+    flags = pipes << PIPE_SHIFT | (offset or 0) << OFFSET_SHIFT
+    scenario.phase(action, keys, holds=holds, flags=flags, routes_checked=False, timed=offset is not None)
 
 
 # Runs
@@ -533,6 +540,15 @@ def interlock():
     interlock_case(scenario, first)
     change_phase(scenario)
     interlock_case(scenario, scenario.busy_pivot(exclude={first}))
+
+    # One lookup a given number of cycles before the slot, on one pipe. The
+    # interlock covers lookups past their select at the slot, those taken 5 to
+    # 14 cycles before it.
+    index = scenario.busy_pivot()
+    keys = scenario.keys(4, {index})
+    for pipe in range(4):
+        for offset in range(3, 17):
+            hold_case(scenario, index, keys, 1 if 5 <= offset <= 14 else 0, pipes=1 << pipe, offset=offset)
     return scenario
 
 
@@ -655,6 +671,22 @@ def queue_full():
     for memory, address in places:
         scenario.watch(memory, address)
     scenario.watch(PIVOT_MEMORY, 3)
+
+    # A full queue of skipped words, then one of fences with no write in
+    # flight. A phase counts at most 255 fences.
+    def skipped():
+        for count in range(255):
+            software.emit([0x9 << 60 | count])
+        software.fence()
+
+    def fences():
+        software.emit([0x9 << 60 | 255])
+        for count in range(254):
+            software.emit(word_fence())
+        software.fence()
+
+    scenario.phase(skipped, [0x0001_0A00_0001], routes_checked=False)
+    scenario.phase(fences, [0x0001_0A00_0001], routes_checked=False)
     return scenario
 
 
