@@ -21,6 +21,7 @@ module alpm_tb;
   // A core-register access takes about four APB cycles. A debug read waits
   // for a free master-memory cycle as well, so the bound leaves room for that.
   localparam int APB_WAIT_LIMIT = 32;
+  localparam int MAX_PHASE_IDS = 256;
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] ID = 12'h004;
@@ -172,10 +173,20 @@ module alpm_tb;
   endtask
 
   // A check after which the run cannot go on meaningfully ends it at once.
+  // The caller stops here, and one process of its own closes the run.
+  bit stop_run = 1'b0;
+
   task automatic fatal(input string message);
     fail(message);
-    finish_run();
+    stop_run = 1'b1;
+    forever
+      @(posedge clk);
   endtask
+
+  initial begin
+    wait (stop_run);
+    finish_run();
+  end
 
   // bench state
 
@@ -229,6 +240,21 @@ module alpm_tb;
   int stage_phase = -1;
   int frame_low = 0;
   int frame_high = 3;
+
+  // Where each commit took effect: per phase and commit, the last lookup that
+  // saw only older versions and the first that saw only newer ones. Between
+  // them must lie a cycle in which a commit can issue.
+  longint last_older [MAX_PHASE_IDS][4];
+  longint first_newer [MAX_PHASE_IDS][4];
+  int phase_index [MAX_PHASE_IDS];
+  bit commit_cycle [WATCHDOG_CYCLES + 1];
+  bit idle_commits = 1'b0;
+  int idle_cycle_commits = 0;
+  bit versions_checked = 1'b0;
+  // The bounds of the loops over these records are variables, so that the
+  // simulator does not unroll them.
+  int phase_stages = 3;
+  int phase_id_limit = MAX_PHASE_IDS;
 
   int max_latency = 0;
   int min_latency = 1000;
@@ -345,6 +371,8 @@ module alpm_tb;
     present = slot & ~valid;
     if (present != 4'h0 && present != 4'hF)
       exp_errors |= ERR_SLOT_MISMATCH;
+    if (cycle <= WATCHDOG_CYCLES)
+      commit_cycle[cycle] = present == 4'hF || (idle_commits && valid == 4'h0);
 
     for (int pipe = 0; pipe < 4; pipe++) begin
       taken = valid[pipe] && !slot[pipe] && !(cycle >= no_take_from && cycle <= no_take_until);
@@ -423,6 +451,76 @@ module alpm_tb;
     return -1;
   endfunction
 
+  task automatic note_versions(input expect_t entry, input logic [16:0] seen);
+    int low;
+    int high;
+    int id;
+
+    low = match_stage(entry, seen, 0);
+    if (low < 0 || int'(entry.phase) >= MAX_PHASE_IDS)
+      return;
+    high = low;
+    while (high < 3 && entry.value[high + 1] == seen)
+      high++;
+    id = int'(entry.phase);
+    for (int stage = 1; stage <= 3; stage++) begin
+      if (high < stage && longint'(entry.issued) > last_older[id][stage])
+        last_older[id][stage] = longint'(entry.issued);
+      if (low >= stage && (first_newer[id][stage] < 0 || longint'(entry.issued) < first_newer[id][stage]))
+        first_newer[id][stage] = longint'(entry.issued);
+    end
+  endtask
+
+  // The cycle in which a phase's commit took effect, when the lookups pin it
+  // down to one cycle in which a commit can issue, else -1.
+  function automatic longint commit_taken(input int id, input int stage);
+    longint found;
+    found = -1;
+    if (last_older[id][stage] < 0 || first_newer[id][stage] < 0)
+      return -1;
+    for (longint at = last_older[id][stage] + 1; at < first_newer[id][stage] && at <= WATCHDOG_CYCLES; at++) begin
+      if (commit_cycle[at]) begin
+        if (found >= 0)
+          return -1;
+        found = at;
+      end
+    end
+    return found;
+  endfunction
+
+  task automatic check_versions();
+    longint taken;
+    bit possible;
+    string allowed;
+
+    if (versions_checked)
+      return;
+    versions_checked = 1'b1;
+    allowed = "slot";
+    if (idle_commits)
+      allowed = "slot or idle cycle";
+    for (int id = 0; id <= phase_id && id < MAX_PHASE_IDS; id++) begin
+      for (int stage = 1; stage <= phase_stages; stage++) begin
+        if (last_older[id][stage] < 0 || first_newer[id][stage] < 0)
+          continue;
+        if (last_older[id][stage] >= first_newer[id][stage]) begin
+          fail($sformatf("phase %0d: a lookup of cycle %0d saw a version older than one of cycle %0d",
+                         phase_index[id], last_older[id][stage], first_newer[id][stage]));
+          continue;
+        end
+        possible = 1'b0;
+        for (longint at = last_older[id][stage] + 1; at < first_newer[id][stage] && at <= WATCHDOG_CYCLES; at++)
+          possible |= commit_cycle[at];
+        if (!possible)
+          fail($sformatf("phase %0d: commit %0d took effect between lookups of cycles %0d and %0d, with no %s between",
+                         phase_index[id], stage, last_older[id][stage], first_newer[id][stage], allowed));
+        taken = commit_taken(id, stage);
+        if (taken >= 0 && !slot_cycle(taken))
+          idle_cycle_commits++;
+      end
+    end
+  endtask
+
   task automatic check_result(input int pipe, input expect_t entry);
     logic [16:0] seen;
     int latency;
@@ -441,6 +539,7 @@ module alpm_tb;
     if (rsp_tag[pipe] !== entry.tag)
       fail($sformatf("pipe %0d: tag %02x, expected %02x (request of cycle %0d)", pipe, rsp_tag[pipe], entry.tag,
                      entry.issued));
+    note_versions(entry, seen);
     if (entry.exact) begin
       if (seen !== entry.value[3])
         fail($sformatf("pipe %0d: key %012x gave %05x, expected %05x (settled table, cycle %0d)", pipe, entry.key,
@@ -589,7 +688,9 @@ module alpm_tb;
     int waited;
     string kind;
 
-    kind = write ? "write" : "read";
+    kind = "read";
+    if (write)
+      kind = "write";
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -736,6 +837,8 @@ module alpm_tb;
     logic [127:0] entry;
     entry = phase_table[index + 1];
     phase_id++;
+    if (phase_id < MAX_PHASE_IDS)
+      phase_index[phase_id] = index;
     lookup_start = int'(entry[111:96]);
     lookup_count = int'(entry[95:80]);
     for (int pipe = 0; pipe < 4; pipe++)
@@ -846,6 +949,11 @@ module alpm_tb;
   endtask
 
   task automatic start_bench();
+    for (int id = 0; id < phase_id_limit; id++)
+      for (int stage = 0; stage <= phase_stages; stage++) begin
+        last_older[id][stage] = -1;
+        first_newer[id][stage] = -1;
+      end
     for (int pipe = 0; pipe < 4; pipe++) begin
       req_key[pipe] = '0;
       req_tag[pipe] = '0;
@@ -900,6 +1008,7 @@ module alpm_tb;
       $display("workload: %0d results, %0d steady frames, latency %0d to %0d cycles", results_seen, steady_windows,
                min_latency, max_latency);
     end
+    check_versions();
     if (results_seen == 0 && test_name != "queue_full")
       fail("no lookup result was checked");
     $display("%s: %0d results checked, %0d errors, %0d cycles, longest APB wait %0d cycles", test_name,
@@ -1377,6 +1486,7 @@ module alpm_tb;
     if (value !== 32'h1 && value !== 32'h3)
       fail($sformatf("CTRL reads %08x after writing 3", value));
     mid_frame_allowed = revised;
+    idle_commits = revised;
     if (revised)
       $display("idle_commit: late-change revision (CTRL bit 1 reads 1)");
     else
@@ -1385,9 +1495,11 @@ module alpm_tb;
     lookup_mode = MODE_IDLE_GAP;
     for (int index = 1; index < phase_total; index++)
       run_phase(index, 96);
-    if (revised && mid_frame_switches == 0)
+    check_versions();
+    if (revised && idle_cycle_commits == 0)
       fail("late-change revision: no commit took effect in an idle cycle");
-    $display("idle_commit: %0d table changes inside a frame", mid_frame_switches);
+    $display("idle_commit: %0d table changes inside a frame, %0d commits placed in an idle cycle",
+             mid_frame_switches, idle_cycle_commits);
   endtask
 
   task automatic test_random(input int seed);

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from alpm_model import (  # noqa: E402
     ERR_BAD_OPCODE, ERR_MERGE_CHILDREN, ERR_TAG_INSTALLED, KEY_BITS, L1, L2_BANK0, L2_BANK1, LEAF, LINES,
-    NODES, PIVOT_MEMORY, PIVOTS, Engine, Memories, Software, longest_match, pack_l1, pack_l2, pack_pivot,
+    NODES, PIVOT_MEMORY, PIVOTS, Engine, Memories, Software, field, longest_match, pack_l1, pack_l2, pack_pivot,
     popcount, prefix_bits, route_key, sample_routes, unpack_l1, unpack_pivot, word_commit, word_copy, word_fence,
     word_merge, word_mline, word_move, word_mpivot, word_split)
 
@@ -847,6 +847,8 @@ def idle_commit():
         software.routes.update(new_routes)
         bucket = scenario.software.allocate_bucket()
         software.write_version(new_key, new_length, bucket, 0)
+        # with no line write ahead of it, the commit can take an idle cycle
+        software.emit(word_fence())
         software.commit(reuse, new_key, new_length, bucket, 0)
         software.fence()
 
@@ -865,6 +867,7 @@ def idle_commit():
         software.emit(word_copy(LEAF, leaf >> 2, leaf >> 2, poison << 1, 0))
         software.emit(word_mline(L1, poison << 1, pack_l1(0x7FFF_FFFF, 0, 0, leaf)))
         software.emit(word_copy(L1, poison << 1, poison << 1, poison << 1, 0))
+        software.emit(word_fence())
         software.commit(remove, key, length, poison, 0, valid=False)
         software.fence()
 
@@ -893,6 +896,83 @@ def idle_commit():
         software.fence()
 
     scenario.phase(held_then_commit, keys, holds=1)
+
+    # The rebuilt L1 line is the only held write, and the commit that points
+    # the entry back at it comes straight after it in the queue.
+    index = scenario.busy_pivot(exclude={index, 0})
+    key, length, bucket, gen = scenario.pivots()[index]
+    keys = scenario.keys(40, {index})
+    routes = scenario.routes_of(index)
+    other = bucket << 1 | gen ^ 1
+
+    def held_write_then_commit():
+        software.routes.update({route: 0x6300 + n for n, route in enumerate(routes)})
+        software.write_version(key, length, bucket, gen ^ 1)
+        software.routes.update({route: 0x6400 + n for n, route in enumerate(routes)})
+        copies = []
+        software.write_version(key, length, bucket, gen, copies)
+        held = None
+        for words in copies:
+            if field(words, 57, 56) == L1:
+                held = words
+            else:
+                # the new version's nodes and leaves lie where nothing reaches,
+                # so they go ahead under the other version's tag
+                software.emit([words & ~(0xFF << 32) | other << 32])
+        software.emit(word_mpivot(index, pack_pivot(1, key, length, bucket, gen ^ 1)))
+        software.emit(word_fence())
+        software.emit(word_commit(index))
+        software.emit([held])
+        software.emit(word_mpivot(index, pack_pivot(1, key, length, bucket, gen)))
+        software.emit(word_commit(index))
+        software.fence()
+
+    # The entry's master record is rewritten while its first commit waits for
+    # a slot. That commit has read the record already, since the engine reads
+    # the master table as it executes each command in queue order.
+    scenario.engine.strict = False
+    scenario.phase(held_write_then_commit, keys, holds=1)
+    scenario.engine.strict = True
+    return scenario
+
+
+def commit_delay():
+    """An entry switched between two versions by lone commits, for the time a commit waits."""
+    scenario = Scenario("commit_delay", 23)
+    scenario.setup()
+    software = scenario.software
+    index = scenario.busy_pivot()
+    key, length, bucket, gen = scenario.pivots()[index]
+    routes = scenario.routes_of(index)
+    hops = {route: software.routes[route] for route in routes}
+
+    def other_version():
+        software.routes.update({route: 0x6500 + n for n, route in enumerate(routes)})
+        software.write_version(key, length, bucket, gen ^ 1)
+        software.routes.update(hops)
+        software.fence()
+
+    scenario.phase(other_version, [], flags=NO_LOOKUPS, routes_checked=False)
+
+    # keys that give another result in each version
+    replica = scenario.engine.replicas[0]
+    trial = Memories()
+    trial.l1, trial.leaves = list(replica.l1), list(replica.leaves)
+    trial.l2, trial.pivots = [list(replica.l2[0]), list(replica.l2[1])], list(replica.pivots)
+    trial.pivots[index] = pack_pivot(1, key, length, bucket, gen ^ 1)
+    keys = [probe for probe in scenario.keys(200, {index}) if replica.lookup(probe) != trial.lookup(probe)][:24]
+    if len(keys) < 8:
+        raise AssertionError("commit_delay: too few keys tell the versions apart")
+
+    for step in range(32):
+        target = gen ^ 1 if step % 2 == 0 else gen
+
+        def switch():
+            software.emit(word_mpivot(index, pack_pivot(1, key, length, bucket, target)))
+            software.emit(word_commit(index))
+            software.fence()
+
+        scenario.phase(switch, keys, routes_checked=False)
     return scenario
 
 
@@ -949,8 +1029,9 @@ def pivot_select():
     return scenario
 
 
+# commit_delay has no run of its own: the late-change revision's workload run reads it.
 RUNS = [workload, split_merge, interlock, slot_errors, tag_installed, queue_full, apb, core_reset, apb_reset,
-        random_mix, idle_commit, pivot_select]
+        random_mix, idle_commit, pivot_select, commit_delay]
 
 
 def main(arguments):
