@@ -17,6 +17,7 @@ include flow/top.mk
 include flow/handoff.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include tests/proofs/proofs.mk
 include tb/bench.mk
 -include models/models.mk
 include eco/eco.mk
