@@ -37,11 +37,14 @@ row gives a case that failed in the design as it then stood, the fix now in
      - serious
      - Work items issue in queue order. An idle-cycle commit issues only when
        no line write is pending ahead of it.
-     - The pipeline protocol model (*Protocol models*, run by ``make
-       model``) with the idle-cycle commit on and off. Bench run
-       ``idle_commit`` on the late-change revision, open until that revision
-       exists.
-     - model closed; bench open until the late-change revision
+     - The pipeline and message protocol models with ``IDLE_COMMIT=1``
+       (runs ``pipeline_late_change`` and ``messages_late_change`` of
+       *Protocol models*, ``make model``) and with it off. On the late-change
+       revision (``make bench-eco``), the ``idle_commit`` run with ``CTRL``
+       bit 1 set.
+     - closed: the models, and on the revision's bench the two held-write
+       phases of ``idle_commit`` keep the commit behind the held write; a
+       copy without the line-ahead term returns an older table
    * - DR-3
      - With the idle-cycle commit on, cycle 100 is idle on all pipes. Taken
        from the captured valids, the decision loads at the end of cycle 101
@@ -54,8 +57,14 @@ row gives a case that failed in the design as it then stood, the fix now in
        capture registers, so the decision is registered in the idle cycle
        and the write lands at the end of *c* + 2. The base keeps 60 ps of
        slack on those nets.
-     - As DR-2
-     - model closed; bench open until the late-change revision
+     - As DR-2, the model's ``pipeline_late_decision`` run failing as it
+       must. On the revision's bench, ``idle_commit`` with the reuse and
+       removal commits in idle cycles and a lookup on every pipe in the next
+       cycle. Flat timing of the revision: the commit term keeps 145.0 ps
+       at SS.
+     - closed: the models, and on the revision's bench every result after
+       an idle-cycle commit matches the reference; a copy that takes the
+       captured valids returns wrong next hops
    * - DR-4
      - The queue holds 10 words with ``upd_ready`` at 1, and ``rst_n`` falls
        0.3 ns into cycle *k*. ``upd_ready`` comes from a flip-flop that is

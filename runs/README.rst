@@ -104,6 +104,33 @@ Slice
      - 0
      - 2,563 (cells only)
      - 15,933
+   * - Outline at 52% of the routed slice, views read back (``outline``)
+     - sign-off, bench mid-edit
+     - +75.7
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,573 (cells only)
+     - 15,930
+   * - Release run, clean ``make signoff`` of ``4420496`` (``../make_signoff``)
+     - sign-off, PASS
+     - +75.7
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,573 (cells only)
+     - 15,930
+   * - ``--release`` on the working build of ``4420496``
+     - sign-off, PASS
+     - +75.7
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 2,573 (cells only)
+     - 15,930
 
 Top
 ---
@@ -222,6 +249,98 @@ Area is the top's own cells and SRAMs, without the slices.
      -
      -
      -
+   * - scan_en by mode, true slice views, crossing cures off (``scan_enable_modes``, ``repair_buffers``)
+     - GDS, flat
+     - +32.3
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     -
+     - 8,563
+   * - Tree aimed 55 ps early, balance stage (``clock_balance``)
+     - GDS, flat
+     - +36.4
+     - 0
+     - +8.4 (FF)
+     -
+     -
+     -
+     - 9,017
+   * - Tree aimed 30 ps early, balance stage (``clock_balance``)
+     - GDS, flat
+     - +37.0
+     - 0
+     - +10.0 (FF)
+     -
+     - 0
+     -
+     - 8,845
+   * - Sign-off 6, this layout (``repair_buffers``)
+     - sign-off, crossings, levels, record failing
+     - +42.0
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 6,989
+     - 8,845
+   * - Release run, clean ``make signoff`` of ``4420496`` (``../make_signoff``)
+     - sign-off, PASS
+     - +42.0
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 6,989
+     - 8,845
+
+Late-change revision
+--------------------
+
+The revision's top, made by the ECO stage on the base's routed top. Records
+in ``alpm_eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 9 7 9 12 8 9 8
+
+   * - Run (record)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Cells added
+     - DRC
+     - Area um2
+     - Cells
+   * - Late change on the routed base (``late_change``)
+     - GDS, flat
+     - +37.0
+     - 0
+     - +10.0 (FF)
+     - 24
+     - 0
+     -
+     - 8,869
+   * - Sign-off 1 (``late_change``)
+     - sign-off, levels and record failing
+     - +42.1
+     - 0
+     - +7.6 (FF)
+     - 24
+     - 0
+     -
+     - 8,869
+   * - Release run, clean ``make signoff`` of ``4420496`` (``../make_signoff``)
+     - sign-off, PASS
+     - +42.1
+     - 0
+     - +7.6 (FF)
+     - 24
+     - 0
+     -
+     - 8,869
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay

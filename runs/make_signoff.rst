@@ -1,6 +1,68 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release run
+-----------
+
+``make signoff`` ran on a fresh clone of commit ``4420496`` (release 1.0),
+with ``build/`` a link to an empty folder, on this machine, in 134 minutes of
+wall time (8,065 s). Two whole sign-off runs of the working build shared the
+machine for most of that time. It built the base's slice and top from the
+RTL to GDS, the late-change revision on the base's routed top, the hand-off
+views of both revisions, ran the project's own checks and every planted
+fault, and then the sign-off command on ``alpm_slice``, and on ``alpm`` and
+``alpm_eco`` side by side. Every step passed::
+
+    == make gds-slice views-slice
+    == make gds-top
+    == make eco-sources synth-top-hier-eco late-change gds-late-change
+    == make handoff handoff-check                     handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco        handoff-check: 0 of 8 reads failed
+    == make handoff-compare                           handoff-compare: 0 of 13 views differ
+    == make flat-timing-check view-error              flat timing: PASS
+    == make flat-timing-check-eco                     flat timing of the late change: PASS
+    == make check-floorplan CHECK_STAGE=final         check_floorplan: all passed
+    == make check-floorplan-top CHECK_TOP_STAGE=final check_floorplan_top: all passed
+    == make scan-sim-slice scan-sim-top scan-sim-top-eco
+    SCAN PASS 4 chains, 3743 flip-flops, 3999 bits checked at each scan_out
+    SCAN PASS 20 chains, 16442 flip-flops, 16698 bits checked at each scan_out
+    SCAN PASS 20 chains, 16443 flip-flops, 16699 bits checked at each scan_out
+    == make reset-sim                                 RESET PASS 4 runs, no control output unknown after reset
+    == make equiv-slice equiv-top-eco
+    EQUIV PASS alpm_slice after global placement equals its RTL (7 s)
+    EQUIV PASS alpm after the late change equals its patched RTL (6 s)
+    == make bench-eco                                 12 passed, 0 failed
+    == make faults
+    check_floorplan_top failed the moved slice, as it must
+    check_floorplan_top failed the inverted chain, as it must
+    SCAN PASS the testbench finds the cut chain
+    RESET PASS the testbench finds the missing reset term
+    EQUIV PASS the changed gate is found (20 s)
+    EQUIV PASS the changed decision gate is found (115 s)
+    handoff-check failed the unresolved copy, as it must
+    handoff-check failed the missing_pin copy, as it must
+    handoff-compare failed the moved pin, as it must
+    == signoff run signoff/alpm_slice.toml -j 8
+    SIGNOFF PASS alpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: 0 step(s) failed
+
+The rebuild gave exactly the recorded figures: the record check compared
+16, 17 and 18 figures with ``runs/signoff.csv`` and found them equal (slice
+setup 0.075688 ns, top 0.042036 ns, revision 0.042061 ns), since the flow
+repeats exactly at its fixed thread counts. ``alpm_eco``'s frozen check
+allowed the three new flops in the clock tree and nothing else, and its goal
+``eco_cells`` was 24.
+
+The late-change testbench patch (``eco/tb.patch``) and the base testbench's
+version boundary check landed after this commit; their runs are recorded in
+``README.rst`` of this folder and in ``mutants.rst``, not in this clean run.
+
+Earlier run
+-----------
+
 ``make signoff`` ran once on a fresh clone of commit ``3b602e0`` with
 ``build/`` pointing to an empty folder, on this machine, in 51 minutes of
 wall time (348 minutes of processor time). It rebuilt both levels from the
