@@ -294,6 +294,15 @@ Area is the top's own cells and SRAMs, without the slices.
      - 0
      - 6,989
      - 8,845
+   * - ``--release`` on the working build of ``4420496``
+     - sign-off, PASS
+     - +42.0
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     - 6,989
+     - 8,845
 
 Late-change revision
 --------------------
@@ -333,6 +342,15 @@ in ``alpm_eco/``.
      -
      - 8,869
    * - Release run, clean ``make signoff`` of ``4420496`` (``../make_signoff``)
+     - sign-off, PASS
+     - +42.1
+     - 0
+     - +7.6 (FF)
+     - 24
+     - 0
+     -
+     - 8,869
+   * - ``--release`` on the working build of ``4420496``
      - sign-off, PASS
      - +42.1
      - 0

@@ -61,8 +61,8 @@ Closed in this release:
   four-state reset simulations, equivalence of the slice and of the
   late-change top, the revision's testbench, the hand-off views and their
   clean-read check, and every planted fault (`runs/make_signoff.rst`).
-  `signoff run --release` on the working build of the same commit passed for
-  `alpm_slice` (`runs/README.rst`).
+  `signoff run --release` on the working build of the same commit gave
+  SIGNOFF PASS for `alpm_slice`, `alpm` and `alpm_eco` (`runs/README.rst`).
 - `scan_en` is held at 0 by case analysis in functional mode and timed in
   shift mode at the 30% port budget, at both levels; the flat miss of
   -16.5 ps is gone (`runs/alpm/scan_enable_modes.rst`).
@@ -90,8 +90,6 @@ Open:
   pass 12 of 12 there, and DR-2 and DR-3 are closed in
   `doc/design_review.rst`, but no clean `make signoff` has run on those
   commits.
-- `signoff run --release` of `alpm` and `alpm_eco` on the working build had
-  not ended when this was written; only the slice's is recorded.
 - The SRAMs have typical-only timing and power views, so paths through them,
   power and IR drop are estimates.
 - The slice's hold margin at FF is +3.6 ps alone and +10.0 ps in flat
