@@ -14,6 +14,11 @@ $(error GRADE must be 1125 or 1250)
 endif
 GRADE_SUFFIX := $(if $(filter 1250,$(GRADE)),_1250)
 export ALPM_GRADE := $(GRADE)
+# Pins: the 1.25 GHz grade puts every pin where the 1.125 GHz grade's
+# floorplan put it (flow/pins, written by 'make pin-files'), so that the two
+# grades have the same pins; the 1.125 GHz grade draws them itself.
+SLICE_PIN_FILE := $(if $(GRADE_SUFFIX),flow/pins/alpm_slice.pins)
+TOP_PIN_FILE := $(if $(GRADE_SUFFIX),flow/pins/alpm.pins)
 SLICE_CONFIG := signoff/alpm_slice$(GRADE_SUFFIX).toml
 TOP_CONFIG := signoff/alpm$(GRADE_SUFFIX).toml
 ECO_CONFIG := signoff/alpm$(GRADE_SUFFIX)_eco.toml
@@ -102,6 +107,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) check-floorplan CHECK_STAGE=final" \
   "$(MAKE) check-floorplan-top CHECK_TOP_STAGE=final" \
   "$(MAKE) check-vt" \
+  "$(MAKE) check-pins" \
   "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco" \
   "$(MAKE) reset-sim" \
   "$(MAKE) equiv-slice equiv-top-eco" \
@@ -129,6 +135,34 @@ faults:
 	$(MAKE) equiv-slice-fault equiv-top-eco-fault
 	$(MAKE) handoff-check-fault handoff-compare-fault
 	$(MAKE) check-vt-fault
+	$(MAKE) check-pins-fault
+
+# Pins of each level's final layout against the pin files, which give the
+# 1.125 GHz grade's pins: both grades must have the same pins. The fault is a
+# pin file with one pin moved by a track. 'make pin-files' writes the files
+# from the 1.125 GHz grade's floorplans.
+PIN_LEVELS = alpm_slice$(GRADE_SUFFIX):$(SLICE_BUILD):alpm_slice alpm$(GRADE_SUFFIX):$(TOP_BUILD):alpm alpm$(GRADE_SUFFIX)_eco:$(ECO_BUILD):alpm
+
+check-pins:
+	@failed=0; for level in $(PIN_LEVELS); do \
+	  IFS=: read name dir file <<< "$$level"; \
+	  $(PYTHON) flow/write_pins.py --compare flow/pins/$$file.pins $$dir/final.def $$name || failed=1; \
+	done; test $$failed -eq 0
+
+check-pins-fault: $(SLICE_BUILD)/final.odb
+	mkdir -p $(SLICE_BUILD)/fault
+	awk '!/^#/ && !done && $$2 == "M4" { $$4 += 96; $$6 += 96; done = 1 } { print }' \
+	  flow/pins/alpm_slice.pins > $(SLICE_BUILD)/fault/moved.pins
+	! cmp -s flow/pins/alpm_slice.pins $(SLICE_BUILD)/fault/moved.pins
+	if $(PYTHON) flow/write_pins.py --compare $(SLICE_BUILD)/fault/moved.pins $(SLICE_BUILD)/final.def alpm_slice; then \
+	  echo "check-pins passed a moved pin"; exit 1; fi
+	@echo "check-pins failed the moved pin, as it must"
+
+.PHONY: pin-files check-pins check-pins-fault
+pin-files:
+	$(MAKE) GRADE=1125 floorplan-slice floorplan-top
+	$(PYTHON) flow/write_pins.py build/alpm_slice/floorplan.def alpm_slice > flow/pins/alpm_slice.pins
+	$(PYTHON) flow/write_pins.py build/alpm/floorplan.def alpm > flow/pins/alpm.pins
 
 # Threshold-voltage mix of each level's final layout: SLVT on at most 35% of
 # the cells. The fault is the slice with every cell turned to its SLVT twin.

@@ -103,6 +103,13 @@ The constraints of each mode read the grade (``ALPM_GRADE``, 1125 or 1250)
 and take the period and the budgets from it. The slice's budgets follow in
 *Slice port budgets*.
 
+Both grades have the same pins at both levels. The 1.125 GHz grade's
+floorplans draw them; the pin files in ``flow/pins`` hold where they put
+them (written by ``make pin-files``), and the 1.25 GHz grade's floorplans
+place every pin from those files. ``make check-pins`` compares the pins of
+each level's final layout with the files and fails on any pin that has
+moved.
+
 Throughput
 ~~~~~~~~~~
 

@@ -94,6 +94,38 @@ proc write_stage {name} {
   write_def $build_dir/$name.def
 }
 
+# Pins from a pin file (flow/write_pins.py): every port gets the rectangle and
+# placement status that the file gives it, and every port must be in it.
+proc place_pins_from_file {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set placed 0
+  foreach line [split [read_text $file] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
+    if {[llength $line] != 7} { error "pin file $file: line not understood: $line" }
+    lassign $line name layer_name x1 y1 x2 y2 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin file $file: no port $name" }
+    if {[llength [$bterm getBPins]] != 0} { error "pin file $file: port $name placed twice" }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "pin file $file: no layer $layer_name" }
+    if {$status ni {PLACED FIXED}} { error "pin file $file: status $status of $name" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    # DEF's FIXED is FIRM in the database
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr placed
+  }
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { lappend missing [$bterm getName] }
+  }
+  if {[llength $missing] > 0} {
+    error "pin file $file: [llength $missing] port(s) not in it, such as [lindex $missing 0]"
+  }
+  puts "Pins: $placed placed from $file"
+}
+
 proc find_macros {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

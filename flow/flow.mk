@@ -55,7 +55,7 @@ gpl-slice: $(SLICE_BUILD)/global.odb
 place-slice: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/place.png
 
 $(SLICE_BUILD)/floorplan.sum: $(SLICE_BUILD)/synth/netlist.v flow-force
-	@$(call update_sum,$< $(SLICE_SDC) flow/common.tcl flow/scan.tcl flow/slice/floorplan.tcl)
+	@$(call update_sum,$< $(SLICE_SDC) flow/common.tcl flow/scan.tcl flow/slice/floorplan.tcl $(SLICE_PIN_FILE))
 
 $(SLICE_BUILD)/pdn.sum: $(SLICE_BUILD)/floorplan.odb flow-force
 	@$(call update_sum,$(SLICE_BUILD)/floorplan.sum flow/common.tcl flow/slice/pdn.tcl)
@@ -67,7 +67,7 @@ $(SLICE_BUILD)/place.sum: $(SLICE_BUILD)/global.odb flow-force
 	@$(call update_sum,$(SLICE_BUILD)/global.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/fanout.tcl flow/slice/place.tcl)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.sum
-	$(call run_logged,$(slice_env) $(PNR) flow/slice/floorplan.tcl,floorplan)
+	$(call run_logged,$(slice_env) PIN_FILE=$(SLICE_PIN_FILE) $(PNR) flow/slice/floorplan.tcl,floorplan)
 	grep -E '^(Core|Scan|Macros):' $(@D)/logs/floorplan.log
 
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/pdn.sum

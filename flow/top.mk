@@ -34,7 +34,7 @@ pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.png
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) flow-force
-	@$(call update_sum,$< $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl flow/scan.tcl flow/top/floorplan.tcl)
+	@$(call update_sum,$< $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) flow/common.tcl flow/scan.tcl flow/top/floorplan.tcl $(TOP_PIN_FILE))
 
 $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.odb flow-force
 	@$(call update_sum,$(TOP_BUILD)/floorplan.sum flow/common.tcl flow/top/pdn.tcl)
@@ -43,7 +43,7 @@ $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.odb flow-force
 	@$(call update_sum,$(TOP_BUILD)/pdn.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/top/scan.tcl flow/top/place.tcl flow/top/report.tcl)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
-	$(call run_logged,$(top_env) $(PNR) flow/top/floorplan.tcl,floorplan)
+	$(call run_logged,$(top_env) PIN_FILE=$(TOP_PIN_FILE) $(PNR) flow/top/floorplan.tcl,floorplan)
 	grep -E '^(Floorplan|Macros):' $(@D)/logs/floorplan.log
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sum

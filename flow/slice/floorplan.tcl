@@ -81,13 +81,19 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Pins
 # Drawn for slice 0: requests on the west edge's south half, results on its
 # north half, broadcast and interlock at the south end of the east edge below
-# the SRAMs, clock, reset and scan on the south edge.
-set die_height [expr {$core_top + $margin}]
-proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }
-set_io_pin_constraint -pin_names [port_names req_*] -region left:0-[expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [port_names rsp_*] -region left:[expr {$die_height / 2}]-$die_height
-set_io_pin_constraint -pin_names [port_names {bc_* hz_*}] -region right:0-[expr {$band_bottom - 2.0}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+# the SRAMs, clock, reset and scan on the south edge. With PIN_FILE set (the
+# 1.25 GHz grade) every pin is put where the file says, which is where the
+# 1.125 GHz grade's floorplan put it, so that both grades have the same pins.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  place_pins_from_file $::env(PIN_FILE)
+} else {
+  set die_height [expr {$core_top + $margin}]
+  proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }
+  set_io_pin_constraint -pin_names [port_names req_*] -region left:0-[expr {$die_height / 2}]
+  set_io_pin_constraint -pin_names [port_names rsp_*] -region left:[expr {$die_height / 2}]-$die_height
+  set_io_pin_constraint -pin_names [port_names {bc_* hz_*}] -region right:0-[expr {$band_bottom - 2.0}]
+  set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}
 
 write_stage floorplan

@@ -182,33 +182,41 @@ cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 1.08 -halo_width_y 1.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 1.08
 
-# Lookup pins
-# Each lookup port sits level with its slice pin on the die edge, so request
-# and result cross the strip in a straight line. Pipes 0 and 1 use the west
-# edge, 2 and 3 the east, by the slices' orientation.
-foreach pipe {0 1 2 3} {
-  set slice [$block findInst u_slice$pipe]
-  foreach port [get_ports lkp${pipe}_*] {
-    set port_name [get_full_name $port]
-    set pin_name [string range $port_name [string length lkp${pipe}_] end]
-    set box [[$slice findITerm $pin_name] getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set x [expr {$pipe < 2 ? 0.0 : $die_width}]
-    place_pin -pin_name $port_name -layer M4 -location [list $x $y] -force_to_die_boundary
+# Pins
+# With PIN_FILE set (the 1.25 GHz grade) every pin is put where the file says,
+# which is where the 1.125 GHz grade's floorplan put it, so that both grades
+# have the same pins. Otherwise they are drawn as follows.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  place_pins_from_file $::env(PIN_FILE)
+} else {
+  # Lookup pins
+  # Each lookup port sits level with its slice pin on the die edge, so request
+  # and result cross the strip in a straight line. Pipes 0 and 1 use the west
+  # edge, 2 and 3 the east, by the slices' orientation.
+  foreach pipe {0 1 2 3} {
+    set slice [$block findInst u_slice$pipe]
+    foreach port [get_ports lkp${pipe}_*] {
+      set port_name [get_full_name $port]
+      set pin_name [string range $port_name [string length lkp${pipe}_] end]
+      set box [[$slice findITerm $pin_name] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set x [expr {$pipe < 2 ? 0.0 : $die_width}]
+      place_pin -pin_name $port_name -layer M4 -location [list $x $y] -force_to_die_boundary
+    }
   }
-}
 
-# Other pins
-# The update stream faces the queue and APB sits east of it on the north edge.
-# Clock, reset and scan leave the south edge at the centre, where the clock
-# tree starts.
-set_io_pin_constraint -pin_names [get_ports {upd_*}] \
-  -region top:[expr {$die_centre_x - 40.0}]-[expr {$die_centre_x + 10.0}]
-set_io_pin_constraint -pin_names [get_ports {apb_*}] \
-  -region top:[expr {$die_centre_x + 20.0}]-[expr {$die_centre_x + 90.0}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] \
-  -region bottom:[expr {$die_centre_x - 30.0}]-[expr {$die_centre_x + 30.0}]
-place_pins -hor_layers M4 -ver_layers M5
+  # Other pins
+  # The update stream faces the queue and APB sits east of it on the north edge.
+  # Clock, reset and scan leave the south edge at the centre, where the clock
+  # tree starts.
+  set_io_pin_constraint -pin_names [get_ports {upd_*}] \
+    -region top:[expr {$die_centre_x - 40.0}]-[expr {$die_centre_x + 10.0}]
+  set_io_pin_constraint -pin_names [get_ports {apb_*}] \
+    -region top:[expr {$die_centre_x + 20.0}]-[expr {$die_centre_x + 90.0}]
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] \
+    -region bottom:[expr {$die_centre_x - 30.0}]-[expr {$die_centre_x + 30.0}]
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 check_macro_placement
 report_design_area
