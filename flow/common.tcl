@@ -126,6 +126,53 @@ proc place_pins_from_file {file} {
   puts "Pins: $placed placed from $file"
 }
 
+# Port buffers
+# Placement puts a buffer at every signal port. Setup repair may take such a
+# buffer out and wire the port straight into logic, which sign-off fails.
+# After each repair, an input port whose net reaches anything but buffers, or
+# an output port not driven by a buffer, gets a buffer of its own again,
+# beside the pin. Returns the names of the ports mended.
+proc is_port_buffer_master {master} {
+  return [regexp {^BUF} [$master getName]]
+}
+
+proc mend_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    set io [$bterm getIoType]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} { continue }
+    if {$io eq "INPUT"} {
+      set bare 0
+      foreach iterm $iterms {
+        if {![is_port_buffer_master [[$iterm getInst] getMaster]]} { set bare 1 }
+      }
+      if {!$bare} { continue }
+    } elseif {$io eq "OUTPUT"} {
+      set driver {}
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq {} || [is_port_buffer_master [[$driver getInst] getMaster]]} { continue }
+    } else {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    # The new buffer follows the net's driver (the input port, or the cell
+    # that drives the output port) and drives all of the net's loads.
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [list $x $y] \
+      -buffer_name port_mend -net_name port_mend
+    lappend mended [$bterm getName]
+  }
+  puts "Port buffers: [llength $mended] port(s) given a buffer again[expr {[llength $mended] ? ": [join $mended { }]" : ""}]"
+  return $mended
+}
+
 proc find_macros {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -90,6 +90,8 @@ estimate_parasitics -placement
 # routed slice reads 2 to 4 ps worse than this estimate and flat timing at the
 # top another 4 to 6 ps.
 repair_timing -setup -setup_margin 10
+# A port that the setup repair left without its buffer gets one again.
+mend_port_buffers BUFx4_ASAP7_75t_R
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

@@ -255,6 +255,8 @@ estimate_parasitics -placement
 
 # Timing repair
 repair_timing -setup -setup_margin 10
+# A port that the setup repair left without its buffer gets one again.
+mend_port_buffers BUFx4_ASAP7_75t_R
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
