@@ -10,10 +10,48 @@ document covers what the chip must provide at the block's boundary and what
 the hand-off views contain.
 
 The block comes in two speed grades, 1.125 GHz and 1.25 GHz, built from the
-same RTL on the same outline, with the same pins and keep-out. Only the
+same RTL on the same outline, with the same pins and keep-out: the 1.25 GHz
+grade places every pin where the 1.125 GHz grade has it, and ``make
+check-pins`` fails a layout of either grade on any pin that has moved. A chip
+can therefore change grade without routing the block's ports again. Only the
 period of ``clk``, the core interfaces' budgets and the layout inside the
-outline differ between them. The chip takes the views of the grade it runs
-at.
+outline differ between them. The chip takes the timing views, netlist and
+parasitics of the grade it runs at.
+
+.. list-table:: What differs between the grades (final layouts of the base revision)
+   :header-rows: 1
+
+   * - 
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``clk`` period in ``func``; request, result and update budgets
+     - 888.9 ps; 355, 400, 445 ps
+     - 800 ps; 320, 360, 400 ps
+   * - Slice: cells; buffers (clock tree, repair, hold and fan-out trees)
+     - 15,999; 3,701 buffers
+     - 15,950; 3,690 buffers
+   * - Slice: threshold-voltage mix (LVT / RVT / SLVT)
+     - 320 / 15,679 / 0
+     - 402 / 15,548 / 0
+   * - Slice: clock tree (levels, clock buffers) and insertion at the
+       registers at SS, FF, TT (the timing views' clock paths)
+     - 7 levels, 182 buffers; 189.3, 120.0, 144.7 ps
+     - 6 levels, 213 buffers; 174.1, 109.9, 132.8 ps
+   * - Top: cells and threshold-voltage mix (LVT / RVT / SLVT)
+     - 8,411; 882 / 7,529 / 0
+     - 8,551; 1,176 / 7,375 / 0
+   * - Top: mean clock arrival at the top's registers at SS
+     - 343.7 ps
+     - 327.9 ps
+   * - Outline, pins and keep-out
+     - slice 123.98 x 125.28 um, top 438.91 x 291.60 um
+     - the same
+   * - Power on the sustained workload, SS (slice / block)
+     - 24.55 / 131.83 mW
+     - 26.21 / 141.10 mW
+
+The figures are those of release 1.1's layouts (``runs/signoff.csv`` and
+the flow's final reports); the README gives the rest.
 
 Two revisions are delivered with the same ports, pins, outline and keep-out.
 The base revision commits table changes in reserved slots only. The

@@ -16,38 +16,38 @@ alpm,timed_endpoints,11223
 alpm,wire_length_um,178925
 alpm_1250,bench_latency_cycles,14
 alpm_1250,bench_lookups_per_frame,124
-alpm_1250,cell_area_um2,1243.15
+alpm_1250,cell_area_um2,1207.34
 alpm_1250,core_area_um2,126413
 alpm_1250,die_area_um2,127987
 alpm_1250,excepted_endpoints,360
 alpm_1250,exceptions,15
-alpm_1250,hold_slack_ns,0.008486
+alpm_1250,hold_slack_ns,0.009887
 alpm_1250,max_delays_ns,21.84
 alpm_1250,period_ns,0.8
-alpm_1250,power_mw,140.989
-alpm_1250,setup_slack_ns,0.048978
-alpm_1250,synth_cells,6237
+alpm_1250,power_mw,141.1
+alpm_1250,setup_slack_ns,0.039759
+alpm_1250,synth_cells,6226
 alpm_1250,timed_endpoints,11223
-alpm_1250,wire_length_um,182259
+alpm_1250,wire_length_um,181619
 alpm_1250_eco,bench_commit_delay_base_cycles,32
 alpm_1250_eco,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco,bench_latency_cycles,14
 alpm_1250_eco,bench_lookups_per_frame,124
 alpm_1250_eco,bench_workload_end_ns,5186
-alpm_1250_eco,cell_area_um2,1245.96
+alpm_1250_eco,cell_area_um2,1210.15
 alpm_1250_eco,core_area_um2,126413
 alpm_1250_eco,die_area_um2,127987
 alpm_1250_eco,eco_cells,24
 alpm_1250_eco,excepted_endpoints,364
 alpm_1250_eco,exceptions,17
-alpm_1250_eco,hold_slack_ns,0.008328
+alpm_1250_eco,hold_slack_ns,0.009887
 alpm_1250_eco,max_delays_ns,21.84
 alpm_1250_eco,period_ns,0.8
-alpm_1250_eco,power_mw,141.011
-alpm_1250_eco,setup_slack_ns,0.048978
-alpm_1250_eco,synth_cells,6333
+alpm_1250_eco,power_mw,141.122
+alpm_1250_eco,setup_slack_ns,0.039761
+alpm_1250_eco,synth_cells,6169
 alpm_1250_eco,timed_endpoints,11232
-alpm_1250_eco,wire_length_um,182593
+alpm_1250_eco,wire_length_um,181904
 alpm_eco,bench_commit_delay_base_cycles,21.8
 alpm_eco,bench_commit_delay_idle_cycles,7.4
 alpm_eco,bench_latency_cycles,14
@@ -83,15 +83,15 @@ alpm_slice,timed_endpoints,19849
 alpm_slice,wire_length_um,142656
 alpm_slice_1250,bench_latency_cycles,14
 alpm_slice_1250,bench_lookups_per_frame,124
-alpm_slice_1250,cell_area_um2,2593.99
+alpm_slice_1250,cell_area_um2,2574.84
 alpm_slice_1250,core_area_um2,14474.6
 alpm_slice_1250,die_area_um2,15532.7
 alpm_slice_1250,excepted_endpoints,0
 alpm_slice_1250,exceptions,1
-alpm_slice_1250,hold_slack_ns,0.001189
+alpm_slice_1250,hold_slack_ns,0.007597
 alpm_slice_1250,period_ns,0.8
-alpm_slice_1250,power_mw,26.1811
-alpm_slice_1250,setup_slack_ns,0.036501
+alpm_slice_1250,power_mw,26.2061
+alpm_slice_1250,setup_slack_ns,0.06073
 alpm_slice_1250,synth_cells,12039
 alpm_slice_1250,timed_endpoints,19849
-alpm_slice_1250,wire_length_um,146813
+alpm_slice_1250,wire_length_um,144890
