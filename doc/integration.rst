@@ -50,7 +50,7 @@ parasitics of the grade it runs at.
      - 24.55 / 131.83 mW
      - 26.21 / 141.10 mW
 
-The figures are those of release 1.1's layouts (``runs/signoff.csv`` and
+The figures are those of release 1.1's layouts (commit ``4fa4780``; ``runs/signoff.csv`` and
 the flow's final reports); the README gives the rest.
 
 Two revisions are delivered with the same ports, pins, outline and keep-out.

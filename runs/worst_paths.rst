@@ -108,47 +108,48 @@ FF as in the base: +10.0 ps (apb_pclk) and +11.8 ps (clk, inside slice 3).
 1.25 GHz grade
 --------------
 
-Worst paths of the grade's final layouts, from the whole sign-off runs of
-``alpm_slice_1250``, ``alpm_1250`` and ``alpm_1250_eco`` on the working
-build of commit 1597398 and from ``make flat-timing GRADE=1250`` (section
-"Worst setup path of each group").
+Worst paths of the grade's final layouts (commit ``4fa4780``; the 1.125
+GHz grade's pins, ``alpm_1250/pins.rst``), from the sign-off command's
+timing reports of ``alpm_slice_1250`` (whole run) and of ``alpm_1250`` and
+``alpm_1250_eco`` (slack runs), and from ``make flat-timing GRADE=1250``
+(section "Worst setup path of each group").
 
-alpm_slice_1250, setup at SS, +36.5 ps. Level 2's count of set bits in the
-node bitmap, a chain of full adders (FAx1) and a majority gate, into the
-leaf index register. The last cell before D is a hold buffer::
+alpm_slice_1250, setup at SS, +60.7 ps. A pivot entry's prefix length
+into the compare stage's match register for that entry: through a repair
+buffer (fan-out 20), an AND2 of fan-out 16 and a chain of AO21, AO221,
+OA331 and three AND5 and an AND4 gates::
 
-  Startpoint: u_level2.r9_counts[1]$_DFF_P_
-  Endpoint:   u_level2.r10_leaf[7]$_DFF_P_
-     888.3  data arrival time
-      36.5  slack (MET)
+  Startpoint: u_pivots.g_row[6].row_length[4]$_DFF_P_
+  Endpoint:   u_compare.r2_match[6]$_DFF_P_
+     862.7  data arrival time
+      60.7  slack (MET)
 
-alpm_slice_1250, hold at FF, +1.2 ps. A broadcast input, with a minimum
+alpm_slice_1250, hold at FF, +7.6 ps. A broadcast input, with a minimum
 input delay of zero at the mean clock arrival, straight into an update
 register::
 
-  Startpoint: bc_line_mem[0] (input port clocked by clk)
-  Endpoint:   u_update.line_mem[0]$_DFF_P_
-     128.8  data arrival time
-       1.2  slack (MET)
+  Startpoint: bc_pivot_data[17] (input port clocked by clk)
+  Endpoint:   u_update.pivot_record[17]$_DFF_P_
+     140.9  data arrival time
+       7.6  slack (MET)
 
-alpm_1250 and alpm_1250_eco, setup at SS, +49.0 ps. A read of the master
-table's level-1 SRAM into the engine's state register (the SRAM's own delay
-is from its typical-only view, so the figure is an estimate)::
+alpm_1250 and alpm_1250_eco, setup at SS, +39.8 ps. A read of the master
+table's level-2 bank 1 SRAM into the slot decision's broadcast line
+register (the SRAM's own delay is from its typical-only view, so the
+figure is an estimate)::
 
-  Startpoint: u_master.u_master_l1.u_mem (rd_out[54])
-  Endpoint:   u_engine.state[3]$_SDFFE_PP0P_
-    1039.2  data arrival time
-      49.0  slack (MET)
+  Startpoint: u_master.u_master_l2_bank1.u_mem (rd_out[31])
+  Endpoint:   u_slot_decision.bc_line_data[40]$_DFF_P_
+    1039.6  data arrival time
+      39.8  slack (MET)
 
-alpm_1250, hold at FF, +8.5 ps (+8.3 ps in the late change). A scan input
-into a read-data register's scan input, as at 1.125 GHz::
+alpm_1250 and alpm_1250_eco, hold at FF, +9.9 ps. The engine's read-source
+register into the same broadcast line register::
 
-  Startpoint: scan_in[19] (input port clocked by apb_pclk)
-  Endpoint:   u_apb.read_data[26]$_SDFF_PP0_ (SI)
-       8.5  slack (MET)
+  Startpoint: u_master.read_mem[0]$_DFFE_PP_
+  Endpoint:   u_slot_decision.bc_line_data[36]$_DFF_P_
+       9.9  slack (MET)
 
-Flat timing, base and late change, setup at SS, +25.7 ps: the slice's
-level-2 count path above, in ``u_slice3``. Hold at FF: +9.7 ps from
-``scan_in[19]`` to ``u_apb.read_data[26]`` (apb_pclk) and +11.5 ps inside
-the top's slot decision (``bc_pivot_data[26]`` to ``bc_line_data[21]``,
-clk).
+Flat timing, base and late change, setup at SS, +37.5 ps: the master SRAM
+path above. Hold at FF: +10.3 ps on the ``read_mem`` path above (clk) and
++13.1 ps from ``scan_in[19]`` to ``u_apb.read_data[29]`` (apb_pclk).

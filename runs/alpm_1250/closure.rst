@@ -48,11 +48,14 @@ SLVT was not needed: every level of both grades has 0% SLVT
 Results
 -------
 
-Figures of the working build of commit 1597398 (flows, constraints and
-configurations as committed there; the sign-off configurations' slice power
-from commit 8148b6e). Slack in ps; sign-off is the whole run of the sign-off
-command, flat is ``make flat-timing-check GRADE=1250`` and
-``flat-timing-check-eco``.
+Figures of the layouts that commit ``4fa4780`` builds (release 1.1): the
+grade with the 1.125 GHz grade's pins (``pins.rst``) and the ports' buffers
+mended after each setup repair (``../alpm/port_buffers.rst``). Slack in ps;
+sign-off is the whole run of the sign-off command in the clean
+``make signoff GRADE=1250`` of that commit (``../make_signoff.rst``), flat is
+``make flat-timing-check GRADE=1250`` and ``flat-timing-check-eco`` in the
+same run. The figures of the working build of commit ``1597398``, before
+the pins were fixed, are the "own pins" column of ``pins.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -62,63 +65,56 @@ command, flat is ``make flat-timing-check GRADE=1250`` and
      - ``alpm_1250``
      - ``alpm_1250_eco``
    * - Sign-off (whole run), setup SS / hold FF
-     - SIGNOFF PASS, +36.5 / +1.2
-     - SIGNOFF PASS, +49.0 / +8.5
-     - SIGNOFF PASS, +49.0 / +8.3
+     - SIGNOFF PASS, +60.7 / +7.6
+     - SIGNOFF PASS, +39.8 / +9.9
+     - SIGNOFF PASS, +39.8 / +9.9
    * - Flat setup SS / hold FF, func
      -
-     - +25.7 / +9.7
-     - +25.7 / +9.7
+     - +37.5 / +10.3
+     - +37.5 / +10.3
    * - Flat setup SS, shift
      -
-     - +150.4
-     - +149.8
+     - +144.0
+     - +144.0
    * - Clock balance SS / FF
      -
-     - 6.3 / 6.5 ps
-     - 6.3 / 6.5 ps
+     - 3.0 / 6.1 ps
+     - 3.0 / 6.1 ps
    * - Commit term (flat, SS)
      -
-     - +144.1
-     - +89.6 (54.5 spent of the 60 kept)
+     - +134.0
+     - +98.7 (35.3 spent of the 60 kept)
    * - Utilization, outline
-     - 52.1% of 14,474.6 um2, die 15,533 um2
+     - 52.0% of 14,474.6 um2, die 15,533 um2
      - 438.91 x 291.60 um, 127,987 um2
      - same
    * - Power (workload), IR drop
-     - 26.18 mW, 0.33%
-     - 140.99 mW with the slices, 0.55%
-     - 141.01 mW, 0.55%
+     - 26.21 mW, 0.20%
+     - 141.10 mW with the slices, 0.55%
+     - 141.12 mW, 0.55%
    * - Cells (SLVT)
-     - 16,309 (0%)
-     - 8,694 (0%)
-     - 8,718 (0%), 24 added by the late change
+     - 15,950 (0%)
+     - 8,551 (0%)
+     - 8,575 (0%), 24 added by the late change
 
-The slice's hold at FF is the thinnest figure: +1.2 ps on the port path
-``bc_line_mem[0]`` to ``u_update.line_mem[0]``, with the input's minimum
-delay of 0 ps at the mean clock arrival. In flat timing the same pin is
-driven from a top register and the hold there is +9.7 ps. The slice's worst
-setup path is in level 2 (``u_level2.r9_counts`` to ``r10_leaf``).
+The slice's hold at FF is its thinnest figure: +7.6 ps on the port path
+``bc_pivot_data[17]`` to ``u_update.pivot_record[17]``, with the input's
+minimum delay of 0 ps at the mean clock arrival. The slice's worst setup
+path runs from a pivot entry's prefix length into the compare stage
+(``u_pivots.g_row[6].row_length[4]`` to ``u_compare.r2_match[6]``); the
+top's, from the master table's level-2 bank 1 SRAM into the slot
+decision's broadcast line register (``../worst_paths.rst``).
 
-The top's clock reaches its registers at 325.0 ps (SS, mean) against
-354.1 ps in a build of the grade with the old tree. At 1.125 GHz the slice's
+The top's clock reaches its registers at 327.9 ps (SS, mean; the top's
+final clock report) against 354.1 ps in a build of the grade with the old
+tree. At 1.125 GHz the slice's
 own tree came out 26.6 ps longer than the released one (189.3 against
 162.7 ps of insertion in its views), and the top's registers, which follow
 the slices, arrive at 343.7 ps, no earlier than the released 342.4 ps. The
-balance stage removed 360 of 873 hold buffers at 1.25 GHz and 251 of 707 at
-1.125 GHz.
+balance stage removed 259 of 676 hold buffers at 1.25 GHz and 251 of 707 at
+1.125 GHz (its log line ``Balance:`` in the same run).
 
-Project checks of the grade that passed on this build (``make GRADE=1250``
-with each target of ``make signoff``'s steps): floorplan and scan of both
-levels, VT mix, scan shift of the slice, the top and the late-change top,
-four-state reset simulation, equivalence of the slice and of the late-change
-top with the patched RTL, flat timing of both revisions, the late-change
-testbench (12 passed, 0 failed), the hand-off views of both revisions with
-their clean-read check (0 of 8 reads failed each) and the compare of the
-views they share (0 of 13 differ), and every planted fault, each of which
-failed as it must.
-
-The sign-off runs were made before the balance stage learned to keep hold
-buffers on port nets (commit b31102f). Built again with that change, the
-1.25 GHz top's final DEF is identical (sha256 fa829cae...) to the one that
-was signed off.
+Every project step of ``make signoff GRADE=1250`` passed in that run, from
+the layout stages and hand-off views to the pins, VT, scan, reset,
+equivalence and late-change testbench checks and every planted fault; its
+verdict lines are in ``../make_signoff.rst``.
