@@ -54,7 +54,7 @@ mended after each setup repair (``../alpm/port_buffers.rst``). Slack in ps;
 sign-off is the whole run of the sign-off command in the clean
 ``make signoff GRADE=1250`` of that commit (``../make_signoff.rst``), flat is
 ``make flat-timing-check GRADE=1250`` and ``flat-timing-check-eco`` in the
-same run. The figures of the working build of commit ``1597398``, before
+same run. The figures of the working build of commit ``08c370a``, before
 the pins were fixed, are the "own pins" column of ``pins.rst``.
 
 .. list-table::
