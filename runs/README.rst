@@ -167,6 +167,15 @@ Slice
      - 0
      - 2,592 (cells only)
      - 15,999
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``)
+     - sign-off, PASS
+     - +132.3
+     - 0
+     - +11.5 (FF)
+     -
+     - 0
+     - 2,592 (cells only)
+     - 15,999
 
 Slice, 1.25 GHz grade
 ---------------------
@@ -232,6 +241,24 @@ clocks and electrical checks (``../alpm_slice_1250/closure``).
      - 0
      - 2,594 (cells only)
      - 16,309
+   * - The 1.125 GHz grade's pins, whole sign-off (``../alpm_1250/pins``)
+     - sign-off, PASS
+     - +60.7
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 2,575 (cells only)
+     - 15,950
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``)
+     - sign-off, PASS
+     - +60.7
+     - 0
+     - +7.6 (FF)
+     -
+     - 0
+     - 2,575 (cells only)
+     - 15,950
 
 Top
 ---
@@ -431,6 +458,15 @@ Area is the top's own cells and SRAMs, without the slices.
      - 0
      -
      - 8,411
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``)
+     - sign-off, PASS
+     - +52.4
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     -
+     - 8,411
 
 Top, 1.25 GHz grade
 -------------------
@@ -478,6 +514,33 @@ grade, in ``alpm/``.
      - 0
      -
      - 8,694
+   * - The 1.125 GHz grade's pins, whole sign-off (``pins``)
+     - sign-off, FAIL: a port without its buffer (``../alpm/port_buffers``)
+     - +37.7 (final report)
+     - 0
+     - +9.7 (final report)
+     -
+     -
+     -
+     - 8,539
+   * - Port buffers mended after each setup repair (``../alpm/port_buffers``)
+     - sign-off slack and electrical checks: pass
+     - +39.8
+     - 0
+     - +9.9 (FF)
+     -
+     - 0
+     -
+     - 8,551
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``)
+     - sign-off, PASS
+     - +39.8
+     - 0
+     - +9.9 (FF)
+     -
+     - 0
+     -
+     - 8,551
 
 Late-change revision
 --------------------
@@ -552,6 +615,15 @@ in ``alpm_eco/``.
      - 0
      -
      - 8,435
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``), ``alpm_eco``
+     - sign-off, PASS
+     - +52.6
+     - 0
+     - +9.5 (FF)
+     - 24
+     - 0
+     -
+     - 8,435
    * - 1.25 GHz grade, whole sign-off of ``alpm_1250_eco`` (``../alpm_1250/closure``)
      - sign-off, PASS
      - +49.0
@@ -561,6 +633,24 @@ in ``alpm_eco/``.
      - 0
      -
      - 8,718
+   * - The 1.125 GHz grade's pins, port buffers mended, ``alpm_1250_eco`` (``../alpm_1250/pins``)
+     - sign-off slack and electrical checks: pass
+     - +39.8
+     - 0
+     - +9.9 (FF)
+     - 24
+     - 0
+     -
+     - 8,575
+   * - Release 1.1, clean ``make signoff`` of ``4fa4780`` (``../make_signoff``), ``alpm_1250_eco``
+     - sign-off, PASS
+     - +39.8
+     - 0
+     - +9.9 (FF)
+     - 24
+     - 0
+     -
+     - 8,575
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay

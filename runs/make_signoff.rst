@@ -1,6 +1,136 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 1.1
+-----------
+
+``make signoff`` and ``make signoff GRADE=1250`` ran on two fresh clones of
+commit ``4fa4780`` (release 1.1), each with ``build/`` an empty folder and
+nothing beside the checkout, side by side on this machine: the 1.125 GHz
+grade in 4,187 s (70 minutes, 13:52:30 to 15:02:17 UTC on 2026-12-21) and
+the 1.25 GHz grade in 4,158 s (69 minutes, 13:52:32 to 15:01:50 UTC). Each
+built its grade's slice and top from the RTL to GDS, the late change on the
+routed top, the hand-off views of both revisions, ran the project's own
+checks and every planted fault, then the sign-off command on the slice and
+on the two tops side by side. Every step of both passed. The 1.125 GHz
+grade::
+
+    == make gds-slice views-slice
+    == make gds-top
+    == make eco-sources synth-top-hier-eco late-change gds-late-change
+    == make handoff handoff-check                     handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco        handoff-check: 0 of 8 reads failed
+    == make handoff-compare                           handoff-compare: 0 of 13 views differ
+    == make flat-timing-check view-error              flat timing: PASS
+    == make flat-timing-check-eco                     flat timing of the late change: PASS
+    == make check-floorplan CHECK_STAGE=final         check_floorplan: all passed
+    == make check-floorplan-top CHECK_TOP_STAGE=final check_floorplan_top: all passed
+    == make check-vt
+    PASS vt: alpm_slice, 15999 cells, LVT 320, RVT 15679, SLVT 0 (0.0%, at most 35%)
+    PASS vt: alpm, 8411 cells, LVT 882, RVT 7529, SLVT 0 (0.0%, at most 35%)
+    PASS vt: alpm_eco, 8435 cells, LVT 889, RVT 7546, SLVT 0 (0.0%, at most 35%)
+    == make check-pins
+    PASS pins: alpm_slice, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make scan-sim-slice scan-sim-top scan-sim-top-eco
+    SCAN PASS 4 chains, 3743 flip-flops, 3999 bits checked at each scan_out
+    SCAN PASS 20 chains, 16442 flip-flops, 16698 bits checked at each scan_out
+    SCAN PASS 20 chains, 16443 flip-flops, 16699 bits checked at each scan_out
+    == make reset-sim                                 RESET PASS 4 runs, no control output unknown after reset
+    == make equiv-slice equiv-top-eco
+    EQUIV PASS alpm_slice after global placement equals its RTL (3 s)
+    EQUIV PASS alpm after the late change equals its patched RTL (3 s)
+    == make bench-eco                                 12 passed, 0 failed
+    == make faults
+    check_floorplan_top failed the moved slice, as it must
+    check_floorplan_top failed the inverted chain, as it must
+    SCAN PASS the testbench finds the cut chain
+    RESET PASS the testbench finds the missing reset term
+    EQUIV PASS the changed gate is found (11 s)
+    EQUIV PASS the changed decision gate is found (72 s)
+    handoff-check failed the unresolved copy, as it must
+    handoff-check failed the missing_pin copy, as it must
+    handoff-compare failed the moved pin, as it must
+    check-vt failed the slice in SLVT only, as it must
+    check-pins failed the moved pin, as it must
+    == signoff run signoff/alpm_slice.toml -j 8
+    SIGNOFF PASS alpm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: 0 step(s) failed
+
+The 1.25 GHz grade gave the same lines with these figures::
+
+    == make check-vt
+    PASS vt: alpm_slice, 15950 cells, LVT 402, RVT 15548, SLVT 0 (0.0%, at most 35%)
+    PASS vt: alpm, 8551 cells, LVT 1176, RVT 7375, SLVT 0 (0.0%, at most 35%)
+    PASS vt: alpm_eco, 8575 cells, LVT 1183, RVT 7392, SLVT 0 (0.0%, at most 35%)
+    == make check-pins
+    PASS pins: alpm_slice_1250, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm_1250, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make faults
+    EQUIV PASS the changed gate is found (15 s)
+    EQUIV PASS the changed decision gate is found (72 s)
+    == signoff run signoff/alpm_slice_1250.toml -j 8
+    SIGNOFF PASS alpm_slice_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: 0 step(s) failed
+
+``make check-vt`` names the levels by their design (``alpm_slice``,
+``alpm``, ``alpm_eco``) in both grades; in the 1.25 GHz run it read the
+``_1250`` build folders. Flat timing in the same runs, at SS in ``func``:
++46.8 ps (base and late change) at 1.125 GHz and +37.5 ps at 1.25 GHz; hold
+at FF +11.2 / +11.1 ps and +10.3 ps; clock balance 6.7 ps and 3.0 ps (SS).
+
+The layouts are those of the working build at ``4fa4780``: the record
+check compared 16 (slice), 17 (top) and 21 (late change) figures with
+``runs/signoff.csv`` in each grade and found them equal, setup coming back
+at 0.13233, 0.052445 and 0.05259 ns at 1.125 GHz and at 0.06073, 0.039759
+and 0.039761 ns at 1.25 GHz. With nothing beside the checkouts the lock
+check had no lock to compare and was not applicable; the release runs judge
+it.
+
+``signoff run --release`` then ran on the same clean checkouts, with the
+lock placed beside them, on each level. The final verdicts::
+
+    SIGNOFF PASS alpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check passed in each (3 of 3 items for the slices and the bases,
+2 of 2 for the late changes), the ``levels`` check of each top found its
+slice's release run passing on the same GDS and RTL, each late change's
+frozen check passed (6 of 6 items), and each record check found the
+figures above again. The tops' IR drop was 0.51% (1.125 GHz) and 0.55%
+(1.25 GHz) of 0.7 V, from the runs' static analysis (estimates, with the
+SRAMs' and slices' power as their views and the configurations state it).
+
+The first release runs of ``alpm`` and ``alpm_eco`` failed. They were
+started while the release run of ``alpm_slice`` on the same checkout was
+still running, a minute after it had emptied the slice's sign-off folder,
+and each ended::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail alpm_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL alpm (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL alpm_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+Every other check of those runs passed, the record checks included. The
+slice's release run ended with SIGNOFF PASS half an hour before they did,
+so the check does not read the slice's verdict at its own end; that it
+looks for the slice's run as the top's run starts is a reading of this
+outcome, not something its help states. The two tops were run again after
+the slice's run had passed, as the 1.25 GHz tops had been from the start,
+and the verdicts above are those second runs'.
+
 Release 1.0.1
 -------------
 
