@@ -24,31 +24,29 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
-Release 1.0.1 is commit `7f1b6af` on `main`. It holds release 1.0's layouts
-unchanged and adds what landed after 1.0: the late-change testbench with the
-DR-2 held-write and DR-3 idle-decision cases and the commit delay, the base
-testbench's version boundary check, the proof that the slice's r2_slot reset
-mutant cannot be seen at the top's ports, the late-change testbench's
-figures in `runs/signoff.csv`, and the worst paths of every final layout
-(`runs/worst_paths.rst`). `make signoff` on a clean checkout of it, with
-nothing beside the checkout, took 136 minutes and gave SIGNOFF PASS for
-`alpm_slice`, `alpm` and `alpm_eco` with every project step passing, and
-`signoff run --release` on that checkout gave SIGNOFF PASS for all three
-(29, 30 and 31 passed; `runs/make_signoff.rst`).
+Release 1.1 is commit `4fa4780` on `main`: both speed grades, each in both
+revisions. `make signoff` and `make signoff GRADE=1250` ran on fresh clones
+of it, with nothing beside the checkouts and side by side, in 70 and
+69 minutes; every project step passed and the sign-off command gave
+SIGNOFF PASS for all six configurations (`alpm_slice`, `alpm`, `alpm_eco`,
+`alpm_slice_1250`, `alpm_1250`, `alpm_1250_eco`). `signoff run --release`
+on the same clones then gave SIGNOFF PASS for all six; the 1.125 GHz tops
+passed on a second run, since the first, started while the slice's release
+run was still running, failed the sign-off's `levels` check
+(`runs/make_signoff.rst`). The 1.125 GHz grade's layouts of this release
+differ from release 1.0.1's: it took the fixes made for the new grade
+(below).
 
-Release 1.0 is commit `4420496`, signed off the same way
+Release 1.0.1 is commit `7f1b6af`, the 1.125 GHz grade alone. Release 1.0
+is commit `4420496`. Both were signed off the same way
 (`runs/make_signoff.rst`).
-
-Release 1.1, the 1.25 GHz grade with both revisions, is not made yet: the
-six configurations are signed off on the working build (below), but no
-clean `make signoff` of both grades and no `signoff run --release` of the
-new grade's levels has run on one commit.
 
 ## Targets and results
 
-Figures are of the working build, which commit `1597398` builds (its flows,
-constraints and configurations are those of the final `main`): sign-off figures of
-whole runs of the sign-off command, flat timing of the same layouts
+Figures are of the layouts that commit `4fa4780` (release 1.1) builds,
+from the clean `make signoff` runs of that commit (`runs/make_signoff.rst`):
+the sign-off command's whole runs, whose figures the record check found
+equal to `runs/signoff.csv`, flat timing of the same layouts
 (`make flat-timing-check`, `make flat-timing-check-eco`, each with
 `GRADE=`), and the testbench. Figures that rest on the SRAMs' typical-only
 timing and power views are estimates. Records: `runs/README.rst`. The
@@ -68,7 +66,7 @@ history and `runs/make_signoff.rst`.
 | Clock balance: slices' and top's registers within 10 ps (flat) | | 6.7 ps SS, 6.7 ps FF | 6.7 ps SS, 6.7 ps FF | yes |
 | Valid inputs keep 60 ps for the late change | | commit term +150.6 ps (flat) | commit term +120.6 ps (flat), 30.0 ps spent | yes |
 | Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | yes |
-| Slice utilization 52%; die at most 15,900 um2 | 51.9%; 15,533 um2 | | | yes |
+| Slice utilization 52%; die at most 15,900 um2 | 52.1%; 15,533 um2 | | | yes |
 | Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um (1.505), 10.78 um, 127,987 um2, 5.06% | same | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | yes |
 | IR drop: 2.0% slice, 1.0% top | 0.26% | 0.51% (estimate) | 0.51% (estimate) | yes |
@@ -81,20 +79,21 @@ history and `runs/make_signoff.rst`.
 
 | Target (specification) | `alpm_slice_1250` | `alpm_1250` (base) | `alpm_1250_eco` (late change) | Met |
 |---|---|---|---|---|
-| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +36.5 ps | setup +49.0 ps; flat +25.7 ps | setup +49.0 ps; flat +25.7 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +1.2 ps (FF) | +8.5 ps (FF); flat +9.7 ps | +8.3 ps (FF); flat +9.7 ps | yes |
-| Core budgets 40%, 45%, 50% of the period (320, 360, 400 ps); APB and scan shift as at 1.125 GHz | shift +6,143 ps | flat shift +150.4 ps | flat shift +149.8 ps | yes |
-| Clock balance within 10 ps (flat) | | 6.3 ps SS, 6.5 ps FF | 6.3 ps SS, 6.5 ps FF | yes |
-| Valid inputs keep 60 ps for the late change | | commit term +144.1 ps (flat) | commit term +89.6 ps (flat), 54.5 ps spent | yes |
+| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +60.7 ps | setup +39.8 ps; flat +37.5 ps | setup +39.8 ps; flat +37.5 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +7.6 ps (FF) | +9.9 ps (FF); flat +10.3 ps | +9.9 ps (FF); flat +10.3 ps | yes |
+| Core budgets 40%, 45%, 50% of the period (320, 360, 400 ps); APB and scan shift as at 1.125 GHz | shift +6,079 ps | flat shift +144.0 ps | flat shift +144.0 ps | yes |
+| Clock balance within 10 ps (flat) | | 3.0 ps SS, 6.1 ps FF | 3.0 ps SS, 6.1 ps FF | yes |
+| Valid inputs keep 60 ps for the late change | | commit term +134.0 ps (flat) | commit term +98.7 ps (flat), 35.3 ps spent | yes |
 | Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved; frozen check passes | yes |
-| Slice utilization 52%; die at most 15,900 um2 | 52.1%; 15,533 um2 | | | yes |
+| Slice utilization 52%; die at most 15,900 um2 | 52.0%; 15,533 um2 | | | yes |
 | Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um (1.505), 10.78 um, 127,987 um2, 5.06% | same | yes |
+| The 1.125 GHz grade's pins (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top, slices at their own 26.18 mW | 0.33% | 0.55% (estimate) | 0.55% (estimate) | yes |
+| IR drop: 2.0% slice, 1.0% top, slices at their own 26.21 mW | 0.20% | 0.55% (estimate) | 0.55% (estimate) | yes |
 | DRC and LVS | 0 / pass | 0 / pass | 0 / pass | yes |
-| Power on the workload | 26.18 mW | 140.99 mW with the slices | 141.01 mW | |
+| Power on the workload | 26.21 mW | 141.10 mW with the slices | 141.12 mW | |
 | Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14 cycles, 124 | 14 cycles, 124; commit delay 8.3 cycles with the bit set, 32 clear | yes |
-| Cells | 16,309 placed, 4 SRAMs | 8,694 placed, 7 SRAMs | 8,718 placed | |
+| Cells | 15,950 placed, 4 SRAMs | 8,551 placed, 7 SRAMs | 8,575 placed | |
 
 Both grades pass the testbench's 12 runs on the RTL and the netlists, with
 line coverage of 100% and the mutant scores of `runs/mutants.rst` (slice
@@ -106,8 +105,9 @@ top's ports; top 30/30 and 20/20), since the RTL and testbench are shared.
 
 Closed:
 
-- Release 1.0.1 (`7f1b6af`): clean `make signoff` and `--release` runs as
-  above.
+- Release 1.1 (`4fa4780`): clean `make signoff` of both grades and
+  `signoff run --release` on all six configurations, as above.
+- Release 1.0.1 (`7f1b6af`) and 1.0 (`4420496`), the 1.125 GHz grade alone.
 - The 1.25 GHz grade is built beside the 1.125 GHz one: `GRADE` selects the
   build folders and configurations, and the constraints take their period
   and budgets from it (the specification, section Speed grades). The
@@ -131,27 +131,27 @@ Closed:
 - SLVT is 0% on every level of both grades, by the project's own check
   (`make check-vt`, which fails above 35%, seen failing on a slice turned
   to SLVT).
+- Both grades have the same pins: the 1.25 GHz floorplans place every pin
+  from pin files written from the 1.125 GHz grade's floorplans
+  (`make pin-files`), and `make check-pins` compares each final layout of
+  both grades with them (seen failing on a pin moved by one track). Before,
+  292 of the slice's 312 pins and 408 of the top's 528 differed between the
+  grades (`runs/alpm_1250/pins.rst`).
+- The flow mends the ports' buffers after each setup repair: on the first
+  1.25 GHz top the repair after the tree had removed the buffer of the
+  `upd_valid` input, which the sign-off's electrical check failed
+  (`runs/alpm/port_buffers.rst`). At 1.125 GHz the mend finds nothing to do
+  and the layouts are unchanged.
 
 Open:
 
-- Release 1.1 is not made: no clean `make signoff` of either grade has run
-  on one commit since the 1.25 GHz grade and the shared fixes landed, and
-  `signoff run --release` has not run on `alpm_slice_1250`, `alpm_1250` and
-  `alpm_1250_eco`. The six whole sign-off runs above are of the working
-  build, which was rebuilt stage by stage as the fixes landed.
-- The 1.125 GHz grade changed with the shared fixes and is signed off again
-  on the working build only (SIGNOFF PASS for `alpm_slice`, `alpm` and
-  `alpm_eco`, whole runs); release 1.0.1 remains its last clean run.
-- The 1.25 GHz slice's hold at FF is +1.2 ps alone, on the port path
-  `bc_line_mem[0]` to `u_update.line_mem[0]` with a minimum input delay of
-  0 ps; in flat timing that path has +9.7 ps.
-- Every project step of `make signoff` passed for both grades on the
-  working build, hand-off views, late-change testbench and planted faults
-  included (`runs/alpm_1250/closure.rst`), but the hand-off views of the two
-  grades are not compared with each other.
 - At 1.125 GHz the slice's own clock tree came out 26.6 ps longer than the
-  released one, so the top's registers arrive at 343.7 ps (SS, mean), no
-  earlier than the released 342.4 ps; at 1.25 GHz they arrive at 325.0 ps.
+  released one (189.3 ps of insertion at SS in its views against 162.7 ps;
+  seven levels, 182 buffers), so the top's registers, which follow the
+  slices, arrive at 343.7 ps (SS, mean), no earlier than the released
+  342.4 ps (`runs/alpm_1250/closure.rst`). At 1.25 GHz the slice's tree has
+  six levels and the top's registers arrive at 327.9 ps. Why the tree
+  builder made the longer tree at 1.125 GHz was not looked into.
 - The SRAMs have typical-only timing and power views, so paths through them,
   power and IR drop are estimates.
 - `make equiv-slice` compares the slice's placed netlist with its RTL; the
