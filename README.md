@@ -37,6 +37,9 @@ run was still running, failed the sign-off's `levels` check
 differ from release 1.0.1's: it took the fixes made for the new grade
 (below).
 
+The commits after `4fa4780` on `main` change only this README, the
+integration notes and the records in `runs/`; they build the same layouts.
+
 Release 1.0.1 is commit `7f1b6af`, the 1.125 GHz grade alone. Release 1.0
 is commit `4420496`. Both were signed off the same way
 (`runs/make_signoff.rst`).
