@@ -149,6 +149,7 @@ proc chain_successor {net} {
 
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
 }
 set synchronizers [synchronizer_flops]

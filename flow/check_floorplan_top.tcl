@@ -263,7 +263,7 @@ foreach {chain clock} {16 clk 17 clk 18 clk 19 apb_pclk} {
     [format "%d flops of %s%s" [llength $flops] $clock [expr {[llength $problems] ? ", [lrange $problems 0 2]" : ""}]]
 }
 
-set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+set scan_flops [llength [lmap inst [$block getInsts] { expr {![is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
 result [expr {$chained == $scan_flops}] "chains complete" "$chained of $scan_flops scan flops on chains 16 to 19"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result [expr {[tcl::mathfunc::min {*}$lengths] > 0 && $spread <= 0.01 * [tcl::mathfunc::max {*}$lengths] + 1}] \

@@ -10,12 +10,18 @@ read_def $::env(DEF)
 
 set counts {LVT 0 RVT 0 SLVT 0}
 set total 0
+set spares 0
 set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match TAPCELL* $name]} continue
   if {[$master getType] eq "CORE_SPACER" || [string match DECAP* $name]} continue
+  # Spare cells (all RVT) are counted apart from the design's cells.
+  if {[is_spare $inst]} {
+    incr spares
+    continue
+  }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> suffix]} {
     lappend unknown $name
     continue
@@ -34,7 +40,7 @@ if {$total == 0} {
 }
 
 set share [expr {100.0 * [dict get $counts SLVT] / $total}]
-puts [format "%s vt: %s, %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%, at most 35%%)" \
+puts [format "%s vt: %s, %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%, at most 35%%); %d spare cells apart" \
   [expr {$share <= 35 ? "PASS" : "FAIL"}] $::env(LEVEL) $total \
-  [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $share]
+  [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $share $spares]
 exit [expr {$share <= 35 ? 0 : 1}]

@@ -173,6 +173,16 @@ proc mend_port_buffers {buffer_cell} {
   return $mended
 }
 
+# Spare cells and their tie nets (flow/spares.tcl) are named spare_g*. No
+# check, count or choice of cells by kind takes them for design cells.
+proc is_spare {inst} {
+  string match spare_g* [$inst getName]
+}
+
+proc is_spare_net {net} {
+  string match spare_g* [$net getName]
+}
+
 proc find_macros {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -3,6 +3,7 @@
 
 # Repair buffers and inverters, by the names that placement and repair give them
 proc is_repair_buffer {inst} {
+  if {[is_spare $inst]} { return 0 }
   if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
   regexp {^(rebuffer|split|load_slew|wire|max_cap|fanout|remap)\d+$} [$inst getName]
 }
@@ -50,7 +51,7 @@ proc find_high_fanout_nets {threshold} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[llength [$net getBTerms]]} continue
+    if {[llength [$net getBTerms]] || [is_spare_net $net]} continue
     set driver [net_driver $net]
     if {$driver eq "" || [is_repair_buffer $driver]} continue
     if {[string match ICG* [[$driver getMaster] getName]]} continue

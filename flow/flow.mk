@@ -61,7 +61,7 @@ $(SLICE_BUILD)/pdn.sum: $(SLICE_BUILD)/floorplan.odb flow-force
 	@$(call update_sum,$(SLICE_BUILD)/floorplan.sum flow/common.tcl flow/slice/pdn.tcl)
 
 $(SLICE_BUILD)/global.sum: $(SLICE_BUILD)/pdn.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/pdn.sum $(SLICE_SDC) flow/common.tcl flow/scan.tcl flow/slice/global_place.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/pdn.sum $(SLICE_SDC) flow/common.tcl flow/scan.tcl flow/spares.tcl flow/slice/global_place.tcl)
 
 $(SLICE_BUILD)/place.sum: $(SLICE_BUILD)/global.odb flow-force
 	@$(call update_sum,$(SLICE_BUILD)/global.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/fanout.tcl flow/slice/place.tcl)

@@ -18,10 +18,16 @@ proc report_stage {stage} {
   set flops 0
   set scan 0
   set buffers 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
     if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* $name]} continue
+    # Spare cells are counted apart, never as design cells of their kind.
+    if {[is_spare $inst]} {
+      incr spares
+      continue
+    }
     incr total
     if {[string match *_SL $name]} { incr slvt }
     if {[regexp {^(SDFH|DFF)} $name]} { incr flops }
@@ -37,6 +43,7 @@ proc report_stage {stage} {
   puts $summary [format "Hold WNS (ps)      %.1f" [sta::worst_slack -min]]
   puts $summary [format "Utilization        %.1f%%" [expr {100 * [rsz::utilization]}]]
   puts $summary [format "Cells              %d" $total]
+  puts $summary [format "Spare cells        %d" $spares]
   puts $summary [format "Flip-flops         %d (%d scan)" $flops $scan]
   puts $summary [format "Buffers            %d" $buffers]
   puts $summary [format "SLVT cells         %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $total}]]

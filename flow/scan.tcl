@@ -26,6 +26,7 @@ proc replace_scan_flops {scan_enable} {
   set replaced 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[is_spare $inst]} continue
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
     if {$name in $excluded} continue
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
@@ -48,7 +49,7 @@ proc replace_scan_flops {scan_enable} {
 proc stitch_scan_chains {chain_count {band 5.4}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {![is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {

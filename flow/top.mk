@@ -40,7 +40,7 @@ $(TOP_BUILD)/pdn.sum: $(TOP_BUILD)/floorplan.odb flow-force
 	@$(call update_sum,$(TOP_BUILD)/floorplan.sum flow/common.tcl flow/top/pdn.tcl)
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/pdn.odb flow-force
-	@$(call update_sum,$(TOP_BUILD)/pdn.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/top/scan.tcl flow/top/place.tcl flow/top/report.tcl)
+	@$(call update_sum,$(TOP_BUILD)/pdn.sum $(TOP_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/spares.tcl flow/top/scan.tcl flow/top/place.tcl flow/top/report.tcl)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
 	$(call run_logged,$(top_env) PIN_FILE=$(TOP_PIN_FILE) $(PNR) flow/top/floorplan.tcl,floorplan)

@@ -1,6 +1,7 @@
 # Slice global placement
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 read_db $build_dir/pdn.odb
 read_timing_libraries
@@ -28,5 +29,12 @@ if {[regexp -nocase {warning} $setup_report]} {
 puts "Setup: every endpoint constrained"
 report_wns
 report_tns
+
+# Spare cells
+# Groups for 2% of the logic cells on a grid over the standard-cell area,
+# created once the logic is placed and after the constraint check, since a
+# spare flip-flop has no clock (the specification's Spare cells).
+file mkdir $build_dir/reports
+plan_spares 0.02 40 {} $build_dir/reports/spares_plan.rpt
 
 write_stage global

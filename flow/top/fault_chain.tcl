@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # The first scan flop found that takes SI straight from another flop's QN
 set flop ""
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[is_spare $inst] || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set driver [[$inst findITerm SI] getNet]
   if {$driver eq "NULL"} continue
   foreach iterm [$driver getITerms] {

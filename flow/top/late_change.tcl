@@ -112,11 +112,12 @@ proc clock_leaf {port x y} {
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || [is_spare $inst] || ![string match BUF* [[$inst getMaster] getName]]} continue
       set net [[$inst findITerm Y] getNet]
       lappend nets $net
       set sinks [lmap load [$net getITerms] {
-        expr {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]] ? $load : [continue]}
+        expr {[[$load getMTerm] getName] eq "CLK" && ![is_spare [$load getInst]] &&
+              [regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]] ? $load : [continue]}
       }]
       if {![llength $sinks]} continue
       set gap [distance $inst $x $y]
@@ -127,18 +128,34 @@ proc clock_leaf {port x y} {
   lindex $best 1
 }
 
-# The scan_en leaf whose buffer stands nearest, among the nets on scan flop SE pins
+# The scan_en leaf whose buffer stands nearest: the nets of the tree traced
+# from the scan_en port through its buffers, that reach scan flop SE pins.
+# A spare cell never counts: its inputs hang on its group's tie net.
 proc scan_enable_leaf {x y} {
+  set block [ord::get_db_block]
   set best {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SE] getNet]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_spare $inst]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+        set leaf 1
+      }
+    }
+    if {!$leaf || $i == 0} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set gap [distance [$iterm getInst] $x $y]
       if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $net] }
     }
   }
+  if {![llength $best]} { error "no scan_en leaf found from the port" }
   lindex $best 1
 }
 
@@ -204,8 +221,11 @@ global_route -start_incremental
 # scan enable, and joins chain 19 between two neighbouring apb_pclk flops.
 set apb_reset_low [inverted_output {u_reset.apb_reset_n$*}]
 set idle_commit_name [string map {ctrl_enable ctrl_idle_commit} [$ctrl_enable getName]]
+set apb_leaf [clock_leaf apb_pclk $ctrl_x $ctrl_y]
+set scan_leaf [scan_enable_leaf $ctrl_x $ctrl_y]
+note "$idle_commit_name takes clock leaf [$apb_leaf getName] and scan_en leaf [$scan_leaf getName]"
 set idle_commit_reg [add_cell $idle_commit_name [[$ctrl_enable getMaster] getName] $ctrl_enable [dict create \
-  CLK [clock_leaf apb_pclk $ctrl_x $ctrl_y] SE [scan_enable_leaf $ctrl_x $ctrl_y] QN ctrl_idle_commit_low]]
+  CLK $apb_leaf SE $scan_leaf QN ctrl_idle_commit_low]]
 add_gate INVx1_ASAP7_75t_R $ctrl_enable {A ctrl_idle_commit_low Y ctrl_idle_commit}
 
 # Address decode
@@ -260,6 +280,7 @@ set apb_flops [lmap cell [all_registers -clock [get_clocks apb_pclk] -edge_trigg
 }]
 set best {}
 foreach inst $apb_flops {
+  if {[is_spare $inst]} continue
   set output [[$inst findITerm QN] getNet]
   foreach iterm [$output getITerms] {
     if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getInst] eq $idle_commit_reg} continue

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/top/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 read_db $build_dir/pdn.odb
 read_timing_libraries
@@ -31,6 +32,14 @@ if {[regexp -nocase {warning} $setup_report]} {
   exit 1
 }
 puts "Setup: every endpoint constrained"
+
+# Spare cells
+# Groups for 2% of the logic cells: first at the centres of the control
+# units, where a fix is most likely, then on the grid and wherever logic lies
+# beyond 150 um of a group (the specification's Spare cells). A spare
+# flip-flop has no clock, so they come after the constraint check.
+file mkdir $build_dir/reports
+plan_spares 0.02 150 {u_apb 2 u_core_regs 1 u_engine 1 u_slot_decision 1} $build_dir/reports/spares_plan.rpt
 
 # Scan enable tree
 # scan_en barely switches, so its tree is planned from fan-out and location

@@ -8,7 +8,7 @@ proc stitch_top_chains {clock chains {band 5.4}} {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {![is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
   if {![llength $flops]} { error "no scan flip-flop is clocked by $clock" }
   stitch_columns $flops $chains $band "flip-flops of $clock"
@@ -23,6 +23,7 @@ proc check_top_chains {} {
   set excluded [synchronizer_flops]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[is_spare $inst]} continue
     if {[string match SDFH* $master]} {
       set net [[$inst findITerm SI] getNet]
       if {$net eq "NULL"} { lappend open [$inst getName] }
