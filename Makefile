@@ -14,14 +14,20 @@ $(error GRADE must be 1125 or 1250)
 endif
 GRADE_SUFFIX := $(if $(filter 1250,$(GRADE)),_1250)
 export ALPM_GRADE := $(GRADE)
-# Pins: the 1.25 GHz grade puts every pin where the 1.125 GHz grade's
-# floorplan put it (flow/pins, written by 'make pin-files'), so that the two
-# grades have the same pins; the 1.125 GHz grade draws them itself.
-SLICE_PIN_FILE := $(if $(GRADE_SUFFIX),flow/pins/alpm_slice.pins)
-TOP_PIN_FILE := $(if $(GRADE_SUFFIX),flow/pins/alpm.pins)
+# Pins: both grades put every pin where release 1.1's 1.125 GHz floorplans
+# put it (flow/pins, written by 'make pin-files' then), so that the grades
+# and the releases have the same pins. Left to the pin placer, the top's pins
+# follow its netlist, which follows the slice's timing views, and 99 of them
+# moved once the slice had spare cells.
+SLICE_PIN_FILE := flow/pins/alpm_slice.pins
+TOP_PIN_FILE := flow/pins/alpm.pins
 SLICE_CONFIG := signoff/alpm_slice$(GRADE_SUFFIX).toml
 TOP_CONFIG := signoff/alpm$(GRADE_SUFFIX).toml
 ECO_CONFIG := signoff/alpm$(GRADE_SUFFIX)_eco.toml
+METAL_CONFIG := signoff/alpm$(GRADE_SUFFIX)_metal.toml
+ECO_METAL_CONFIG := signoff/alpm$(GRADE_SUFFIX)_eco_metal.toml
+BASE_METAL_BUILD := build/alpm$(GRADE_SUFFIX)_metal
+ECO_METAL_BUILD := build/alpm$(GRADE_SUFFIX)_eco_metal
 
 RTL_COMMON := $(wildcard rtl/common/*.sv)
 RTL_SLICE := $(wildcard rtl/slice/*.sv)
@@ -40,15 +46,21 @@ include tb/bench.mk
 -include models/models.mk
 include eco/eco.mk
 include flow/late_change.mk
+include eco/metal.mk
+include flow/metal_fix.mk
 include tools/equiv.mk
 
-.PHONY: all vectors ci ci-function ci-flow ci-early ci-early-1250 signoff signoff-tops signoff-function flat-timing-check check-vt check-vt-fault faults lock clean
+.PHONY: all vectors ci ci-function ci-flow ci-early ci-early-1250 signoff signoff-tops signoff-function flat-timing-check check-vt check-vt-fault check-spares check-spares-fault faults lock clean
 
 all: vectors bench
 	$(MAKE) gds-slice views-slice
 	$(MAKE) gds-top eco-sources synth-top-hier-eco late-change gds-late-change
+	$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes
+	$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco
 	$(MAKE) handoff
 	$(MAKE) handoff REVISION=eco
+	$(MAKE) handoff REVISION=metal
+	$(MAKE) handoff REVISION=eco_metal
 
 # Test vectors from the reference model
 vectors:
@@ -91,41 +103,65 @@ ci-early-1250: ci-early
 	signoff run signoff/alpm_1250.toml --early build/alpm_1250/hier/netlist.v --out $(BUILD)/signoff/early_top_1250
 
 # Full sign-off: both levels of the base to GDS, the late-change revision on
-# the base's routed top, the hand-off views of both revisions, then the
-# project's own checks and the sign-off command on every level of both. The
-# revision's slice is the base's. Every step runs; the target fails at the end
-# if any step failed.
+# the base's routed top, the write-error fix on each of the two, the hand-off
+# views of all four revisions, then the project's own checks and the sign-off
+# command on every level of each. The revisions' slice is the base's. Every
+# step runs; the target fails at the end if any step failed.
 SIGNOFF_STEPS := \
   "$(MAKE) gds-slice views-slice" \
   "$(MAKE) gds-top" \
   "$(MAKE) eco-sources synth-top-hier-eco late-change gds-late-change" \
+  "$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes" \
+  "$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco" \
   "$(MAKE) handoff handoff-check" \
   "$(MAKE) handoff handoff-check REVISION=eco" \
+  "$(MAKE) handoff handoff-check REVISION=metal" \
+  "$(MAKE) handoff handoff-check REVISION=eco_metal" \
   "$(MAKE) handoff-compare" \
   "$(MAKE) flat-timing-check view-error" \
   "$(MAKE) flat-timing-check-eco" \
+  "$(MAKE) flat-timing-check-metal" \
+  "$(MAKE) flat-timing-check-metal REVISION=eco" \
   "$(MAKE) check-floorplan CHECK_STAGE=final" \
   "$(MAKE) check-floorplan-top CHECK_TOP_STAGE=final" \
   "$(MAKE) check-vt" \
   "$(MAKE) check-pins" \
+  "$(MAKE) check-spares" \
   "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco" \
   "$(MAKE) reset-sim" \
   "$(MAKE) equiv-slice equiv-top-eco" \
   "$(MAKE) bench-eco" \
+  "$(MAKE) bench-metal" \
+  "$(MAKE) bench-metal REVISION=eco" \
   "$(MAKE) faults" \
   "signoff run $(SLICE_CONFIG) -j 8" \
   "$(MAKE) signoff-tops"
 
-# The two tops are signed off side by side, each with six threads, after the
-# slice's own run, which their levels check needs. Each run's lines are shown
-# once both have ended.
+# The four tops are signed off after the slice's own run, which their
+# levels check needs, SIGNOFF_TOPS_AT_ONCE at a time with six threads each.
+# A top run takes up to SIGNOFF_TOP_GB of memory: a machine of 48 GB takes two
+# at once, so one make signoff, or two side by side with
+# SIGNOFF_TOPS_AT_ONCE=1. A run that was killed or crashed gives no verdict
+# and counts as failed. Each run's lines are shown once its batch has ended.
+SIGNOFF_TOP_CONFIGS := $(TOP_CONFIG) $(ECO_CONFIG) $(METAL_CONFIG) $(ECO_METAL_CONFIG)
+SIGNOFF_TOPS_AT_ONCE ?= 2
+
 signoff-tops:
 	@mkdir -p $(BUILD)/signoff/logs
-	@signoff run $(TOP_CONFIG) -j 6 > $(BUILD)/signoff/logs/alpm$(GRADE_SUFFIX).log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j 6 > $(BUILD)/signoff/logs/alpm$(GRADE_SUFFIX)_eco.log 2>&1; eco=$$?; \
-	wait $$base; base=$$?; \
-	cat $(BUILD)/signoff/logs/alpm$(GRADE_SUFFIX).log $(BUILD)/signoff/logs/alpm$(GRADE_SUFFIX)_eco.log; \
-	test $$base -eq 0 && test $$eco -eq 0
+	@failed=0; set -- $(SIGNOFF_TOP_CONFIGS); \
+	while [ $$# -gt 0 ]; do \
+	  batch=""; pids=""; \
+	  for i in $$(seq $(SIGNOFF_TOPS_AT_ONCE)); do \
+	    [ $$# -gt 0 ] || break; batch="$$batch $$1"; \
+	    signoff run $$1 -j 6 > $(BUILD)/signoff/logs/$$(basename $$1 .toml).log 2>&1 & pids="$$pids $$!"; shift; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	  for config in $$batch; do \
+	    log=$(BUILD)/signoff/logs/$$(basename $$config .toml).log; cat $$log; \
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || echo "$$config: no SIGNOFF PASS"; \
+	  done; \
+	done; \
+	echo "signoff-tops: $$failed of $(words $(SIGNOFF_TOP_CONFIGS)) runs failed"; test $$failed -eq 0
 
 # Each of the project's own checks fails once on a planted fault.
 faults:
@@ -136,12 +172,14 @@ faults:
 	$(MAKE) handoff-check-fault handoff-compare-fault
 	$(MAKE) check-vt-fault
 	$(MAKE) check-pins-fault
+	$(MAKE) check-spares-fault
 
 # Pins of each level's final layout against the pin files, which give the
 # 1.125 GHz grade's pins: both grades must have the same pins. The fault is a
 # pin file with one pin moved by a track. 'make pin-files' writes the files
 # from the 1.125 GHz grade's floorplans.
-PIN_LEVELS = alpm_slice$(GRADE_SUFFIX):$(SLICE_BUILD):alpm_slice alpm$(GRADE_SUFFIX):$(TOP_BUILD):alpm alpm$(GRADE_SUFFIX)_eco:$(ECO_BUILD):alpm
+PIN_LEVELS = alpm_slice$(GRADE_SUFFIX):$(SLICE_BUILD):alpm_slice alpm$(GRADE_SUFFIX):$(TOP_BUILD):alpm alpm$(GRADE_SUFFIX)_eco:$(ECO_BUILD):alpm \
+  alpm$(GRADE_SUFFIX)_metal:$(BASE_METAL_BUILD):alpm alpm$(GRADE_SUFFIX)_eco_metal:$(ECO_METAL_BUILD):alpm
 
 check-pins:
 	@failed=0; for level in $(PIN_LEVELS); do \
@@ -160,13 +198,14 @@ check-pins-fault: $(SLICE_BUILD)/final.odb
 
 .PHONY: pin-files check-pins check-pins-fault
 pin-files:
-	$(MAKE) GRADE=1125 floorplan-slice floorplan-top
+	$(MAKE) GRADE=1125 SLICE_PIN_FILE= TOP_PIN_FILE= floorplan-slice floorplan-top
 	$(PYTHON) flow/write_pins.py build/alpm_slice/floorplan.def alpm_slice > flow/pins/alpm_slice.pins
 	$(PYTHON) flow/write_pins.py build/alpm/floorplan.def alpm > flow/pins/alpm.pins
 
 # Threshold-voltage mix of each level's final layout: SLVT on at most 35% of
 # the cells. The fault is the slice with every cell turned to its SLVT twin.
-VT_LEVELS = alpm_slice:$(SLICE_BUILD) alpm:$(TOP_BUILD) alpm_eco:$(ECO_BUILD)
+VT_LEVELS = alpm_slice$(GRADE_SUFFIX):$(SLICE_BUILD) alpm$(GRADE_SUFFIX):$(TOP_BUILD) alpm$(GRADE_SUFFIX)_eco:$(ECO_BUILD) \
+  alpm$(GRADE_SUFFIX)_metal:$(BASE_METAL_BUILD) alpm$(GRADE_SUFFIX)_eco_metal:$(ECO_METAL_BUILD)
 vt_check = FLOW_DIR=flow BUILD_DIR=$(2) DEF=$(3) LEVEL=$(1) FLOW_VT='$(FLOW_VT)' SLICE_LEF=$(SLICE_LEF) $(PNR) flow/check_vt.tcl
 
 check-vt:
@@ -185,6 +224,42 @@ check-vt-fault: $(SLICE_BUILD)/final.odb
 	  cat $(SLICE_BUILD)/fault/check_vt.log; echo "check-vt passed a slice in SLVT only"; exit 1; fi
 	grep -E '^FAIL vt: alpm_slice, .*SLVT [0-9]+ \(100\.0%' $(SLICE_BUILD)/fault/check_vt.log
 	@echo "check-vt failed the slice in SLVT only, as it must"
+
+# Spare groups of each final layout against its level's plan (the
+# specification's Spare cells): every group whole, no stray spare, every
+# logic cell within the level's reach. The revisions keep the base's plan.
+# The fault is the slice with one group taken out.
+SLICE_SPARE_REACH := 40
+TOP_SPARE_REACH := 150
+SPARE_LEVELS = alpm_slice$(GRADE_SUFFIX):$(SLICE_BUILD):$(SLICE_BUILD):$(SLICE_SPARE_REACH) \
+  alpm$(GRADE_SUFFIX):$(TOP_BUILD):$(TOP_BUILD):$(TOP_SPARE_REACH) \
+  alpm$(GRADE_SUFFIX)_eco:$(ECO_BUILD):$(TOP_BUILD):$(TOP_SPARE_REACH) \
+  alpm$(GRADE_SUFFIX)_metal:$(BASE_METAL_BUILD):$(TOP_BUILD):$(TOP_SPARE_REACH) \
+  alpm$(GRADE_SUFFIX)_eco_metal:$(ECO_METAL_BUILD):$(TOP_BUILD):$(TOP_SPARE_REACH)
+spare_check = FLOW_DIR=flow BUILD_DIR=$(2) DEF=$(3) PLAN=$(4)/reports/spares_plan.rpt REACH=$(5) LEVEL=$(1) \
+  FLOW_VT='$(FLOW_VT)' SLICE_LEF=$(SLICE_LEF) $(PNR) flow/check_spares.tcl
+
+check-spares:
+	@failed=0; for level in $(SPARE_LEVELS); do \
+	  IFS=: read name dir plan reach <<< "$$level"; \
+	  $(call spare_check,$$name,$$dir,$$dir/final.def,$$plan,$$reach) > $$dir/logs/check_spares.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) spares' $$dir/logs/check_spares.log | grep -v '^PASS spares [a-z]' || \
+	    echo "FAIL spares: $$name gave no verdict, see $$dir/logs/check_spares.log"; \
+	  grep '^NOTE spares' $$dir/logs/check_spares.log | cut -c1-200; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS spares:' $$dir/logs/check_spares.log; then failed=1; fi; \
+	done; test $$failed -eq 0
+
+check-spares-fault: $(SLICE_BUILD)/final.odb
+	mkdir -p $(SLICE_BUILD)/fault
+	FLOW_DIR=flow BUILD_DIR=$(SLICE_BUILD) DEF=$(SLICE_BUILD)/final.def REMOVE_GROUP=spare_g03 \
+	  FAULT_DEF=$(SLICE_BUILD)/fault/no_group.def FLOW_VT='$(FLOW_VT)' $(PNR) flow/check_spares.tcl \
+	  > $(SLICE_BUILD)/fault/remove_group.log 2>&1 || { tail -n 20 $(SLICE_BUILD)/fault/remove_group.log; exit 1; }
+	grep '^Fault:' $(SLICE_BUILD)/fault/remove_group.log
+	if $(call spare_check,alpm_slice,$(SLICE_BUILD),$(SLICE_BUILD)/fault/no_group.def,$(SLICE_BUILD),$(SLICE_SPARE_REACH)) \
+	    > $(SLICE_BUILD)/fault/check_spares.log 2>&1; then \
+	  cat $(SLICE_BUILD)/fault/check_spares.log; echo "check-spares passed a slice without spare_g03"; exit 1; fi
+	grep -E '^FAIL spares groups: .*spare_g03' $(SLICE_BUILD)/fault/check_spares.log
+	@echo "check-spares failed the slice without spare_g03, as it must"
 
 # The clock balance line must stand in both functional reports.
 flat-timing-check: flat-timing

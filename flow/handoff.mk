@@ -12,8 +12,14 @@ HANDOFF_TOP_CONFIG = $(TOP_CONFIG)
 else ifeq ($(REVISION),eco)
 HANDOFF_TOP_BUILD = $(or $(ECO_BUILD),build/alpm$(GRADE_SUFFIX)_eco)
 HANDOFF_TOP_CONFIG = $(ECO_CONFIG)
+else ifeq ($(REVISION),metal)
+HANDOFF_TOP_BUILD = $(BASE_METAL_BUILD)
+HANDOFF_TOP_CONFIG = $(METAL_CONFIG)
+else ifeq ($(REVISION),eco_metal)
+HANDOFF_TOP_BUILD = $(ECO_METAL_BUILD)
+HANDOFF_TOP_CONFIG = $(ECO_METAL_CONFIG)
 else
-$(error REVISION is base or eco, not '$(REVISION)')
+$(error REVISION is base, eco, metal or eco_metal, not '$(REVISION)')
 endif
 
 HANDOFF_OUT := $(HANDOFF_DIR)/$(REVISION)
@@ -27,6 +33,8 @@ SLICE_HANDOFF_VIEWS := alpm_slice.gds alpm_slice.lef alpm_slice.lib alpm_slice_f
   alpm_slice.v alpm_slice.spef alpm_slice_func.sdc alpm_slice_shift.sdc alpm_slice_pins.csv
 TOP_HANDOFF_VIEWS := alpm.gds alpm.lef alpm.lib alpm_fast.lib alpm_typical.lib \
   alpm.v alpm.spef alpm_func.sdc alpm_shift.sdc alpm_pins.csv alpm_keepout.def
+# A fixed revision also lists the masks that differ from the revision it was made on.
+TOP_HANDOFF_VIEWS += $(if $(filter metal eco_metal,$(REVISION)),alpm_mask_changes.txt)
 HANDOFF_VIEWS := $(addprefix alpm_slice/,$(SLICE_HANDOFF_VIEWS)) $(addprefix alpm/,$(TOP_HANDOFF_VIEWS))
 
 # Views that the two revisions must share
@@ -110,6 +118,10 @@ $(HANDOFF_WORK)/top.sum: flow-force
 $(HANDOFF_TOP)/alpm.gds $(HANDOFF_TOP)/alpm.spef: $(HANDOFF_TOP)/alpm.%: $(HANDOFF_WORK)/top.sum
 	mkdir -p $(@D)
 	cp $(HANDOFF_TOP_BUILD)/final.$* $@
+
+$(HANDOFF_TOP)/alpm_mask_changes.txt: $(HANDOFF_TOP_BUILD)/mask_changes.txt
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_TOP)/alpm.v $(HANDOFF_TOP)/alpm_pins.csv $(HANDOFF_TOP)/alpm_keepout.def &: $(HANDOFF_WORK)/top.sum \
     flow/handoff.tcl flow/common.tcl
@@ -224,7 +236,11 @@ compare_views = failed=0; for view in $(HANDOFF_SAME); do \
 handoff-compare:
 	$(MAKE) handoff REVISION=base
 	$(MAKE) handoff REVISION=eco
-	@$(call compare_views,$(HANDOFF_DIR)/base,$(HANDOFF_DIR)/eco)
+	$(MAKE) handoff REVISION=metal
+	$(MAKE) handoff REVISION=eco_metal
+	@failed=0; for revision in eco metal eco_metal; do \
+	  echo "base against $$revision:"; ( $(call compare_views,$(HANDOFF_DIR)/base,$(HANDOFF_DIR)/$$revision) ) || failed=1; \
+	done; test $$failed -eq 0
 
 # A copy of the base's views must compare equal, and fail once one pin has moved.
 handoff-compare-fault:

@@ -33,14 +33,6 @@ if {[regexp -nocase {warning} $setup_report]} {
 }
 puts "Setup: every endpoint constrained"
 
-# Spare cells
-# Groups for 2% of the logic cells: first at the centres of the control
-# units, where a fix is most likely, then on the grid and wherever logic lies
-# beyond 150 um of a group (the specification's Spare cells). A spare
-# flip-flop has no clock, so they come after the constraint check.
-file mkdir $build_dir/reports
-plan_spares 0.02 150 {u_apb 2 u_core_regs 1 u_engine 1 u_slot_decision 1} $build_dir/reports/spares_plan.rpt
-
 # Scan enable tree
 # scan_en barely switches, so its tree is planned from fan-out and location
 # alone, as for a net held at one value (Jang, Kim and Seo, "Buffer
@@ -64,6 +56,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set_dont_touch [get_cells scan_en_*_buffer]
 set_dont_touch [get_nets scan_en_*]
 repair_design
+
+# Spare cells
+# Groups for 2% of the logic cells: first at the centres of the control
+# units, where a fix is most likely, then on the grid and wherever logic lies
+# beyond 150 um of a group (the specification's Spare cells). A spare
+# flip-flop has no clock, so they come after the constraint check, and the
+# port buffers that the electrical repair puts at the die's edges count too.
+file mkdir $build_dir/reports
+plan_spares 0.02 150 {u_apb 2 u_core_regs 1 u_engine 1 u_slot_decision 1} $build_dir/reports/spares_plan.rpt
 
 # Legal placement
 detailed_placement

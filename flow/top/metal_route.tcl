@@ -1,0 +1,78 @@
+# Routing of the metal fix's nets in a scratch session
+# The router moves the wires of nets beside the ones it routes, the clock
+# trunk too, whatever their wire type. Here every net that keeps its wiring
+# becomes a special net whose shapes are special wires, so the router sees
+# them as fixed and routes only the changed nets, on M2 to M5. Only those
+# nets' wiring is taken back into the layout. The session starts from the
+# DEF, since it stops when built from the database.
+source $::env(FLOW_DIR)/common.tcl
+
+set work $build_dir/work
+read_physical_libraries
+read_lef $::env(SLICE_LEF)
+read_def $work/edited.def
+set block [ord::get_db_block]
+
+set changed {}
+foreach name [split [string trim [read_text $work/changed_nets.txt]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  if {[$net getWire] ne "NULL"} { error "$name still has wires" }
+  dict set changed $name 1
+}
+
+# Held wiring
+# A via's shape is its outline placed at its origin, so the origin is the
+# shape's corner less the via's own.
+set held 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $changed [$net getName]]} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "Metal route: $held nets held as special wiring, [dict size $changed] to route"
+
+# Route
+set_thread_count 8
+set_routing_layers -signal M2-M5
+global_route -guide_file $work/route.guide -verbose
+detailed_route -output_drc $work/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Metal route: $violations violations"
+if {$violations} { exit 1 }
+
+# Layers of the new wiring
+set high {}
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "$name is left unrouted" }
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[[expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}] getTopLayer] getName] : [[$shape getTechLayer] getName]}]
+    if {$layer ni {M1 M2 M3 M4 M5}} { lappend high "$name on $layer" }
+  }
+}
+if {[llength $high]} { error "new wiring above M5: [lrange $high 0 4]" }
+write_def $work/routed.def
