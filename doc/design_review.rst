@@ -2,9 +2,13 @@ Dalaba-ALPM design review
 =========================
 
 The design was reviewed against its requirements before any RTL was written,
-and again after the reset and power-grid changes (rows DR2-1 to DR2-3). Each
-row gives a case that failed in the design as it then stood, the fix now in
-*Dalaba-ALPM specification* and the test or run that covers it.
+and again after the reset and power-grid changes (rows DR2-1 to DR2-3). The
+plan for release 1.2, spare cells on both levels and a metal-only fix that
+ends writes to read-only registers with an error, was reviewed against the
+flow's scripts, the late change and the sign-off's rules for a frozen
+design (rows MR-1 to MR-5). Each row gives a case that failed in the design
+as it then stood, the fix now in *Dalaba-ALPM specification* and the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +156,64 @@ row gives a case that failed in the design as it then stood, the fix now in
      - The top's sign-off power and IR-drop checks, with each slice's power
        under its configuration's power settings.
      - closed: the top's IR drop, 0.92%, counts 24.4 mW for each slice
+   * - MR-1
+     - Spare flip-flops of the scan kind are on no chain. The slice's
+       floorplan check passes only when every scan flip-flop is reached from
+       a ``scan_in``, and the top's needs as many chained flip-flops as scan
+       flip-flops, so both fail on a layout with spares.
+     - serious
+     - The spare flip-flop is a plain ``DFFHQNx1``, and every check that
+       counts cells by kind leaves spares out.
+     - ``make check-floorplan`` and ``make check-floorplan-top`` on the
+       final layouts with spares
+     - open
+   * - MR-2
+     - The late change took its ``scan_en`` leaf as the nearest driver of
+       any scan flip-flop's SE net. A spare scan flip-flop's SE net is its
+       group's tie net, and with groups dense at the APB block its tie cell
+       can be the nearest driver. ``CTRL.IDLE_COMMIT`` then has SE tied low,
+       which breaks chain 19 in shift, or tied high, which loads its scan
+       input in functional mode.
+     - serious
+     - The late change traces the ``scan_en`` leaf from the ``scan_en``
+       port through the tree's buffers and skips spares. It also skips
+       spares when it picks its clock leaf and its place in chain 19.
+     - ``make scan-sim-top-eco``, and the late change's report, which names
+       the clock and ``scan_en`` leaves of the new flip-flop (``... takes
+       clock leaf X and scan_en leaf Y``) and the chain it joined
+       (``... joins chain 19 after ...``)
+     - open
+   * - MR-3
+     - The late change's RTL patch rewrites the APB block's error and
+       ``CTRL`` lines beside those that the fix touches, and moves the core
+       registers and the testbench by several lines. The patch rule refuses
+       any hunk that needs fuzz or an offset, so the fixed late-change
+       revision stops at its source step.
+     - moderate
+     - Two patch pairs (RTL and testbench), one on the frozen sources and
+       one on the late change's patched copy.
+     - The source steps of both fixed revisions at both grades
+       (``make metal-sources``, with ``REVISION=eco`` and ``GRADE=1250``)
+     - open
+   * - MR-4
+     - An incremental route moves neighbouring wires and the clock trunk
+       whatever their wire type, and lowering the top layer on a routed
+       database stops at the old guides. M6 and M7 would change on every
+       fixed top.
+     - serious
+     - The changed nets are routed in a scratch session read from the DEF,
+       in which every other net is a special net, on M1 to M5 only. Their
+       wiring is spliced into the patched DEF.
+     - The sign-off's frozen check with its held layers (M6, M7 and their
+       vias) on the four fixed tops
+     - open
+   * - MR-5
+     - The frozen clock-tree check covers the tree's cells, places and
+       sinks, so a spare flip-flop joined to a clock leaf fails it. The rule
+       needs no register of its own.
+     - moderate
+     - The fix is combinational only. It changes the D input of the APB
+       block's error register.
+     - The frozen check's clock tree and ``cells_added`` = 0 on the four
+       fixed tops
+     - open

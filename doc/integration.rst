@@ -57,7 +57,9 @@ Two revisions are delivered with the same ports, pins, outline and keep-out.
 The base revision commits table changes in reserved slots only. The
 late-change revision also has ``CTRL`` bit 1 (``IDLE_COMMIT``), which lets
 the engine commit in cycles in which no pipe presents a lookup. Both contain
-the same hardened slice ``alpm_slice``, placed four times.
+the same hardened slice ``alpm_slice``, placed four times. Release 1.2 adds
+to each a twin in which a write to a read-only register ends with an error,
+made in metal alone (see "Write-error fix revisions" below).
 
 Clocks
 ------
@@ -234,11 +236,30 @@ of that. The block's SRAM current is given in *Dalaba-ALPM specification*,
 section "Power", and the total power of the sustained workload is in the
 runs table.
 
+Spare cells
+-----------
+
+Every level of every revision contains spare cells for later metal-only
+fixes, about 2% of its logic cells in groups of 19 (*Dalaba-ALPM
+specification*, section "Spare cells"). The README gives the count on each
+level. The cells are named ``spare_gNN_KIND_I`` and the tie nets
+``spare_gNN_tie``. Every input of a group is tied low by the group's own
+tie cell, and every output is open. The spare flip-flops are plain
+``DFFHQNx1`` cells on no scan chain, with their clock pins tied low, so the
+chip's test tools see them as non-scan flip-flops that never clock.
+
+The chip must keep them. They stay in the block's GDS, but they also appear
+in the hand-off netlist as cells with open outputs, which a flat sweep of
+unloaded logic would remove. The netlist carries no dont_touch, so a chip
+flow that reads it flat for timing, equivalence or test has to keep the
+``spare_g*`` cells and their tie nets as they are.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of one revision (``REVISION=base``, the
-default, or ``REVISION=eco``) of one grade (``GRADE=1125``, the default, or
+default, ``REVISION=eco``, or one of the fixed revisions ``metal`` and
+``eco_metal`` described below) of one grade (``GRADE=1125``, the default, or
 ``GRADE=1250``) into ``build/handoff/<revision>/`` for the 1.125 GHz grade
 and ``build/handoff_1250/<revision>/`` for the 1.25 GHz grade, with one
 folder for each level. Every view is made from the level's final routed
@@ -314,6 +335,37 @@ moved.
 The views in this delivery are built by ``make signoff`` (``make handoff``
 for both revisions) from a clean checkout of the release commit that the
 README names, and the run that built them is recorded in the runs folder.
+
+Crosstalk
+---------
+
+The block was not analyzed for crosstalk. Its timing, in the flow and at
+sign-off, uses the extracted parasitics without delta delays or noise
+glitches. The router's own noise cures, which sharpen the edges of nets into
+and over the slices, of resets and of block inputs, are turned off in the
+router settings in ``tools/``, because no limit of the specification asks
+for them. The route scripts add no crosstalk option of their own. Slew,
+capacitance, fan-out, setup and hold are still repaired to their limits.
+
+The hand-off SPEF does carry coupling capacitance. Every stage that writes
+it extracts with the kit's extraction rules
+(``extract_parasitics -ext_model_file .../rcx_patterns.rules``) and leaves
+the extractor's other options at their defaults, and ``write_spef`` writes
+what was extracted. Each net's capacitance section therefore holds its
+capacitance to ground and, as entries that name a node of each of two
+nets, its coupling capacitance to its neighbours. Only coupling below the
+extractor's threshold is folded into the capacitance to ground. The block's
+own timing reads the coupling capacitance as if it went to ground, so a chip
+that runs crosstalk analysis can use the files as they are and will see
+what our timing did not.
+
+The top's database holds each slice as its abstract, so the top's SPEF has
+no coupling between the top's wires and the nets inside a slice, and the
+slice's SPEF none to the top's wires above it. With the noise cures off,
+the edges of the top's nets that run over the slices are bounded only by
+the slew limit. The worst slew on those nets, and how many of them are
+slower than the router's own target of 71.5 ps, are given in the README's
+figures table.
 
 Estimates
 ---------
@@ -403,3 +455,79 @@ existing ``clk`` leaf and the new ``apb_pclk`` flip-flop on an existing
    * - ``bc_pivot_we_next_gate``
      - ``OR2x2_ASAP7_75t_L``
      - OR of the idle-cycle commit into the decision register's input
+
+Write-error fix revisions
+-------------------------
+
+Release 1.2 adds a fixed twin of the base and of the late-change revision
+in each grade. In the fixed revisions a write to a read-only register
+completes with ``apb_pslverr`` = 1 and no effect, with the same timing as
+before (*Dalaba-ALPM interface*, section "Register access errors"). Nothing
+else changes at the ports. Software can find out whether the fix is
+present by writing ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - ``REVISION``
+     - Start
+     - Top database (1.125 GHz, 1.25 GHz)
+     - Hand-off folder (1.125 GHz, 1.25 GHz)
+   * - ``metal``
+     - Base
+     - ``build/alpm_metal``, ``build/alpm_1250_metal``
+     - ``build/handoff/metal/``, ``build/handoff_1250/metal/``
+   * - ``eco_metal``
+     - Late change
+     - ``build/alpm_eco_metal``, ``build/alpm_1250_eco_metal``
+     - ``build/handoff/eco_metal/``, ``build/handoff_1250/eco_metal/``
+
+Each is signed off under its own configuration (``alpm_metal``,
+``alpm_eco_metal``, ``alpm_1250_metal`` and ``alpm_1250_eco_metal``).
+
+The fix is made on the start revision's final routed top by rewiring spare
+gates that were already placed there. No cell is added, moved or resized,
+and the fill stays. The sign-off's frozen check holds the cells and the
+fill, M6, M7 and their vias (which carry the grid and the clock trunk), the
+pins, their order, the outline and the clock tree to the start revision's. The slices are the same hardened ``alpm_slice``, with the same
+GDS.
+
+As for the late-change revision, the folder's ``alpm_slice`` views are
+copies of the base's. Its ``alpm`` folder holds the same views as the other
+revisions', made from the fixed layout, and the mask change list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Contents
+   * - ``alpm.gds``
+     - The merged layout of the fixed top with the four slices and the
+       SRAMs
+   * - ``alpm.v``
+     - The routed netlist, written as for the other revisions
+   * - ``alpm.spef``
+     - Parasitics extracted from the fixed layout
+   * - ``alpm_func.sdc``, ``alpm_shift.sdc``
+     - The stand-alone constraints of each mode
+   * - ``alpm.lib``, ``alpm_fast.lib``, ``alpm_typical.lib``
+     - Timing views of the fixed top, one corner a session as for the
+       other revisions
+   * - ``alpm_mask_changes.txt``
+     - Every GDS layer with its state against the start revision's GDS
+       (changed or unchanged), from a layer-by-layer XOR of the two
+       flattened layouts, with the shape count and area of each difference
+
+The abstract (``alpm.lef``), the pin table and the keep-out view must equal
+the base's, because the fix keeps the pins, their order and the outline;
+``make handoff-compare`` compares them byte for byte across all four
+revisions.
+
+The mask change list is made by comparing the fixed revision's GDS with the
+start revision's, layer by layer, and it names every layer that differs.
+These are the masks to be made again for the fix. Since the frozen check
+holds every cell and the fill in place, and M6, M7 and their vias as they
+were, the list can name only layers from M1 to M5 and the vias between
+them.

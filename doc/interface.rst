@@ -478,7 +478,8 @@ meanwhile (about 4 APB cycles).
      - Bits 32k + 31 : 32k of the line last read, k = 0 to 3
 
 Counters are 32 bits, wrap, and are cleared by the core reset only. Writes to
-read-only registers are ignored and complete without an error. A debug read
+read-only registers are ignored. Whether such a write completes with an
+error depends on the revision (see `Register access errors`_). A debug read
 of a leaf line gives 0 in ``DBG_DATA2`` and ``DBG_DATA3``, and of a pivot
 record 0 above bit 62.
 
@@ -488,6 +489,58 @@ Register access errors
 An access to an offset not in the table completes with ``apb_pslverr`` = 1 and
 read data 0. An access to a core-domain register while the core is in reset
 completes with ``apb_pslverr`` = 1, read data 0, and no effect.
+
+The revisions with the write-error fix also end a write to a read-only
+register with ``apb_pslverr`` = 1. These are ``alpm_metal`` (the base with
+the fix) and ``alpm_eco_metal`` (the late change with the fix), and their
+1.25 GHz twins ``alpm_1250_metal`` and ``alpm_1250_eco_metal``. In every
+revision the write has no effect. The read-only registers are ``ID``,
+``STATUS``, ``LINE_WRITES``, ``COMMITS``, ``HOLDS``, ``FENCES``,
+``IDLE_CYCLES``, ``LOOKUPS{p}``, ``PROTO_ERRS{p}`` and ``DBG_DATA{k}``.
+
+.. list-table:: ``apb_pslverr`` at the end of an access
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Base and late-change revisions
+     - Revisions with the fix
+   * - Read of ``CTRL`` or ``ID``
+     - 0
+     - 0
+   * - Read of a core-domain register, core running
+     - 0
+     - 0
+   * - Write to ``CTRL``
+     - 0
+     - 0
+   * - Write to ``ERRORS`` or ``DBG_ADDR``, core running
+     - 0
+     - 0
+   * - Write to ``ID``
+     - 0, no effect
+     - 1, no effect
+   * - Write to another read-only register, core running
+     - 0, no effect
+     - 1, no effect
+   * - Any access to an unmapped offset
+     - 1, read data 0
+     - 1, read data 0
+   * - Access to a core-domain register with the core in reset
+     - 1, no effect
+     - 1, no effect
+
+The error takes no extra time. A write to ``ID`` completes without wait
+states, as before. A write to a read-only core-domain register still makes
+the request and acknowledge handshake, and the core ignores it as before.
+``apb_pslverr`` = 1 comes with ``apb_pready`` in the cycle in which the
+returning acknowledge completes the access, so the access takes exactly as
+long as in the revisions without the fix. If the core is seen in reset
+before the acknowledge returns, the access ends with an error as described
+above, in every revision.
+
+``ID`` reads the same in every revision, so software that needs to know
+whether the fix is present can write ``ID`` and look at ``apb_pslverr``.
 
 Late-change revision
 ~~~~~~~~~~~~~~~~~~~~

@@ -727,6 +727,177 @@ of each group, the levels above take 16, and the first buffer stands at the
 driver. Left to the repair, such a net was buffered as a chain of up to 26
 stages.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix found after the layout is
+finished can be made by changing metal alone. The spares come in groups of
+19 RVT cells that stand in a row. One group is enough for a fix of a few
+gates, a 2:1 select or one register.
+
+.. list-table:: Cells of one group (all ``_ASAP7_75t_R``)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+   * - ``inv``
+     - ``INVx1``
+     - 2
+   * - ``inv2``
+     - ``INVx2``
+     - 1
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+   * - ``nand2``
+     - ``NAND2xp5``
+     - 2
+   * - ``nand2s``
+     - ``NAND2x1``
+     - 1
+   * - ``nor2``
+     - ``NOR2xp33``
+     - 2
+   * - ``nor2s``
+     - ``NOR2x1``
+     - 1
+   * - ``aoi21``, ``oai21``
+     - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+   * - ``aoi22``, ``oai22``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+   * - ``xor2``
+     - ``XOR2xp5``
+     - 1
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 1
+
+The inverter, NAND2 and NOR2 come in a weak and a stronger drive, so that a
+fix can drive a longer wire. The kit has no 2:1 multiplexer, so an ``AO22x1``
+with one of the inverters stands in for one. The tie-high cell gives a fix a
+constant 1.
+
+A cell is named ``spare_gNN_KIND_I``, where NN is the group's number and I
+counts the cells of one kind (``spare_g03_nand2_1`` is the second small
+NAND2 of group 3). The group's tie net is ``spare_gNN_tie``. The flow
+recognizes a spare by the ``spare_g`` prefix alone.
+
+Ties
+~~~~
+
+The tie-low cell's output drives every input of its group, and every other
+output is left open. The flip-flop is a plain ``DFFHQNx1`` and not a scan
+flip-flop, so it belongs to no chain, and its clock pin is tied low with its
+other inputs. This keeps it off the clock tree, which matters because the
+tree builder stops at a dont_touch sink. Every spare cell and every tie net
+is dont_touch, so repair and optimization in the later stages never remove,
+resize or buffer them. The legalizer places them with the other cells in
+detailed placement.
+
+The groups are made at the end of global placement, when the logic has its
+places. In the slice this is the end of the global placement stage, after
+the scan chains are stitched and after the constraint check. At the top it
+is in the placement stage after the port buffers and the first electrical
+repair, ahead of detailed placement, so that the port buffers at the die's
+edges count for the reach. The constraint check has to come first, because
+a spare flip-flop has no clock and the check would report it as an
+unclocked register.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+A level gets 2% of its logic cells in spares, that is round(0.02 x logic
+cells / 19) groups. Logic cells are the placed standard cells other than
+taps, fill, decaps and spares. At the top, five of the groups stand at the
+centres of the control units, where a fix is most likely: two side by side
+in ``u_apb`` and one each in ``u_core_regs``, ``u_engine`` and
+``u_slot_decision``. The remaining groups are spread over the standard-cell
+area on a square grid, as follows.
+
+1. The grid's pitch starts at the square root of the free standard-cell area
+   (the core less the macros) divided by the number of grid groups.
+2. A tile of that pitch gets a group when it holds at least a quarter of a
+   group's share of the logic cells, that is logic cells / (4 x grid
+   groups). Tiles with less logic, such as those over the SRAMs, get none.
+3. While too few tiles qualify, the pitch shrinks by 5% and the tiles are
+   counted again.
+4. The group of a tile stands at the tile's centre, or at the centre of the
+   tile's logic cells where the centre falls on a macro.
+5. Every logic cell must then lie within the level's reach of a group's
+   centre, measured as Manhattan distance. The cell farthest outside it gets
+   a group at the centre of the uncovered cells near it, and this repeats
+   until every cell is covered.
+6. If these extra groups bring the level above its 2%, the grid is given one
+   group fewer and the plan is made again. At the top the grid can end with
+   no group at all, and the units' and the covering groups then stand alone.
+
+The reach bounds the wire from a spare to the logic it mends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Why
+     - Groups at units
+   * - ``alpm_slice``
+     - 40 um
+     - About a third of the slice's side, so a fix never has to cross the
+       slice
+     - none
+   * - ``alpm``
+     - 150 um
+     - The top's logic lies in the centre column and along the channels and
+       die edges around the slices, up to 220 um from the centre. A third of
+       the die's width covers it with one group at each side of the die
+       beside the units' groups
+     - 5
+
+As an example, the slice at 1.125 GHz had 13,443 logic cells after global
+placement. 0.02 x 13,443 / 19 = 14.2, so it got 14 groups, 266 cells or
+2.0%. Ten of them stand on a grid of 26.5 um pitch and four cover the
+cells between the SRAMs, and the logic cell farthest from a group is
+37.9 um away. The top at 1.125 GHz planned 0.02 x 7,896 / 19 = 8.3, so 8
+groups, but its five unit groups at the centre leave the die's edges
+uncovered, and five covering groups at the edges bring it to 10 groups and
+190 cells, with the grid left empty. That is 2.3% of the 8,404 logic cells
+of its final layout.
+
+Each level writes its plan to ``build/<level>/reports/spares_plan.rpt``, one
+line for each group with its place and the reason for it (grid tile, unit or
+uncovered cells).
+
+Spares and the design's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check or choice of the flow that counts, traces or picks cells by kind
+takes a spare for a design cell. The floorplan checks' scan counts, the
+clock and ``scan_en`` leaves that the late change chooses, the fan-out
+trees and the threshold-voltage check all leave spares out. The stage
+reports count them apart, on a line of their own (``Spare cells``). The late
+change traces its ``scan_en`` leaf from the ``scan_en`` port through the
+tree's buffers, so a spare's tie net can never be taken for one.
+
+``make check-spares`` reads each level's final layout with its plan. It fails
+unless every planned group stands whole, with the right cell in every place,
+no spare cell lies outside a planned group and every logic cell lies within
+the level's reach of a group. It also lists the spares in use, which are
+those with an input off their group's tie net. ``make check-spares-fault``
+removes one group from the slice's final layout and must see the check
+fail.
+
 Slice port budgets
 ------------------
 
@@ -842,6 +1013,96 @@ gates. The revision adds the control bit, its two-flop synchronizer into the
 core and a few gates, on existing clock leaves and, for the control bit,
 an existing APB scan chain. The slices and the clock tree stay frozen, and the
 change stays within 250 top cells.
+
+Write-error fix
+---------------
+
+Release 1.2 adds a twin of the base and of the late-change revision that
+ends a write to a read-only register with ``apb_pslverr`` = 1. The write
+still has no effect. Reads,
+writes to ``CTRL``, ``ERRORS`` and ``DBG_ADDR``, and accesses to unmapped
+offsets behave as before, and no access takes a cycle more or less. The
+rule at the ports is given in *Dalaba-ALPM interface*, section "Register
+access errors".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Start
+     - 1.25 GHz twin
+   * - ``alpm_metal``
+     - Base (``alpm``)
+     - ``alpm_1250_metal``
+   * - ``alpm_eco_metal``
+     - Late change (``alpm_eco``)
+     - ``alpm_1250_eco_metal``
+
+The fix changes only the D input of the APB block's error register
+``u_apb.error``. In the setup cycle of a local or unmapped access the
+register now loads ``~ctrl_hit & ~(id_hit & ~apb_pwrite)``, so a write to
+``ID`` ends with an error in the same cycle as before and a read of ``ID``
+still does not. When the
+acknowledge of a core access returns it loads
+``response_error | (request_write & read_only_word)``. A write to a core
+register still goes through the handshake and the core still ignores it,
+as it always has, so the access ends exactly when it did before. A core in
+reset ends the access with an error as before.
+
+``read_only_word`` is decoded from the word address ``w = request_word`` as
+``(w[4] ^ w[3]) | (w[2] & (w[3] | ~w[0]))``. Only mapped words reach the
+core, and of those only ``ERRORS`` (5'h05) and ``DBG_ADDR`` (5'h18) take a
+write, so the decode has to tell only these two from the rest. For example,
+``STATUS`` (5'h04) gives 1 through ``w[2] & ~w[0]`` and ``ERRORS`` gives 0,
+since its ``w[0]`` is set and its ``w[3]`` clear. Every counter (5'h08 to
+5'h17) gives 1 through ``w[4] ^ w[3]``. ``DBG_ADDR`` gives 0, having
+``w[2]`` clear, and ``DBG_DATA`` (5'h1C to 5'h1F) gives 1 through
+``w[2] & w[3]``. We chose this form because it takes the fewest gates, which
+matters when every gate has to come from a spare.
+
+The fix lives in the error register because that register already drives
+``apb_pslverr`` and is loaded exactly when an access completes, in the setup
+cycle of a local access and on the returning acknowledge of a core access.
+Changing its input alone gives the error in the cycle in which the access
+would have completed anyway. It needs no new register, so no spare
+flip-flop has to join a clock leaf of the frozen tree, and the core side
+stays as it is.
+
+The fix is made in metal on the start revision's final routed top, from its
+spare gates. A scripted stage finds the registers and nets by query and
+rewires spare gates only. No cell is added, moved or resized, and the fill
+stays. It routes the changed nets in a scratch session read from the DEF,
+in which every other net is a special net, so that the router cannot move
+any wire already there, the grid and the clock trunk on M6 and M7 included.
+The new wires use layers up to M5 only, and the stage splices them into
+the patched DEF. The slices are not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What must hold
+     - Checked by
+   * - The base layers equal the start's, and no cell is added
+     - The sign-off's frozen check (``base_layers``, ``cells_added`` = 0)
+   * - Pins, pin order, outline and clock tree unchanged
+     - The frozen check
+   * - M6, M7 and their vias unchanged
+     - The frozen check's held layers
+   * - The slices' GDS unchanged
+     - The revision takes the start revision's slice
+   * - Function
+     - Equivalence with the patched RTL, and the testbench's runs for the
+       rule
+   * - Timing
+     - Flat timing in both modes at SS and FF
+   * - The whole sign-off
+     - SIGNOFF PASS under the revision's own configuration
+
+The RTL change is kept as two patch pairs in ``eco/metal``, one for the
+frozen sources and one for the late change's patched copy, each with an RTL
+and a testbench patch. One patch cannot serve both, because the late change
+rewrites lines beside the ones that the fix touches and the patch rule
+refuses a hunk that needs an offset.
 
 Verification
 ------------

@@ -1,10 +1,14 @@
-Late-change revision
-====================
+ECO patches
+===========
+
+The frozen RTL and testbench stay as they are. Each change made after the
+freeze is kept here as patches against them, which make applies to a copy.
+
+Late change
+-----------
 
 The late-change revision adds ``CTRL`` bit 1 (``IDLE_COMMIT``), which lets the
-engine commit in a cycle in which no pipe presents a valid lookup. The base
-RTL and testbench stay frozen, so the change is kept here as patches against
-them, and make applies the patches to a copy.
+engine commit in a cycle in which no pipe presents a valid lookup.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +51,60 @@ names the patched copies.
        revision's bound on the new crossing
        (``constraints/alpm_eco_crossings.sdc``), into
        ``build/alpm_eco/hier/netlist.v``
+
+Write-error fix
+---------------
+
+The write-error fix ends a write to a read-only register with
+``apb_pslverr`` = 1 (*Dalaba-ALPM specification*, section "Write-error
+fix"). It is made in metal on the routed top of the base and of the late
+change, so its RTL and testbench changes come in two pairs in ``metal/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Patch
+     - Contents
+   * - ``metal/rtl.patch``
+     - The read-only word decode and the new input of the error register in
+       ``alpm_apb``, against the frozen sources
+   * - ``metal/tb.patch``
+     - The testbench's runs for the rule (new ``+test=`` runs), against the
+       frozen testbench
+   * - ``metal/rtl_eco.patch``
+     - The same RTL change, against the late change's patched ``alpm_apb``
+   * - ``metal/tb_eco.patch``
+     - The same runs, against the late change's patched testbench
+
+For the base, ``metal/rtl.patch`` and ``metal/tb.patch`` are applied to a
+copy of the frozen sources. For the late change, ``rtl.patch`` and
+``tb.patch`` above are applied first and ``metal/rtl_eco.patch`` and
+``metal/tb_eco.patch`` after them. The same rule holds for all four: a
+reject, an offset or fuzz stops the build. This rule is the reason for the
+second pair. The late change rewrites lines beside those that the fix
+touches in ``alpm_apb`` and moves the testbench, so a patch written for the
+frozen sources would apply to its copy only with an offset.
+
+Without ``REVISION`` the targets below build the base with the fix, and
+with ``REVISION=eco`` the late change with the fix. They work in the fixed
+revision's build folder (``build/alpm_metal`` or ``build/alpm_eco_metal``, with
+``_1250`` after ``alpm`` at ``GRADE=1250``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it does
+   * - ``make metal-sources``
+     - The patched copies of the RTL and the testbench
+   * - ``make bench-metal``
+     - The patched testbench on the patched RTL, the runs for the rule
+       included
+   * - ``make synth-top-hier-metal``
+     - Synthesis of the patched top with the slices as hardened blocks, the
+       netlist that the fixed top is proved equivalent to
+   * - ``make metal-fix``
+     - The fix on the start revision's final routed top, by spare gates
+       only, giving the fixed revision's final layout

@@ -1,0 +1,48 @@
+Write-error fix in metal
+========================
+
+The fix changes the D input of the APB block's error register
+``u_apb.error`` so that a write to a read-only register completes with an
+error (*Dalaba-ALPM specification*, section Write-error fix). It is made by
+``flow/top/metal_fix.tcl`` on each revision's routed top with spare gates
+only, the changed nets are routed in a scratch session in which every other
+net is special wiring (``flow/top/metal_route.tcl``), and their wiring is
+spliced into the start's DEF (``flow/splice_def.py``). These runs were made
+on the working build while the stage was written, on the layouts that the
+release builds.
+
+First run: a slow port copy
+---------------------------
+
+The first version took every input of the ID decode from the copy of its
+port nearest to the error register, and put all 25 gates on the groups at
+the APB block's centre. It routed cleanly with M6 and M7 held, and the
+sign-off's ``frozen``, ``equiv`` and ``structure`` checks passed on it, but
+its final session stopped on two slew violations::
+
+    Metal fix: slowest edge on the changed nets 370.3 ps at spare_g00_nor2s_0/B
+    spare_g00_nor2s_0/B                   320.00  370.32  -50.32 (VIOLATED)
+    spare_g01_nor2_0/B                    320.00  325.83   -5.83 (VIOLATED)
+
+Address bits 11 to 7, ``apb_psel`` and ``apb_penable`` have one copy each,
+the port buffer (``BUFx2``) at the north edge, since synthesis decoded them
+beside the ports. The fix had stretched those nets 170 um to the centre.
+The decode of those inputs now stands on the spare group at the north edge
+(``spare_g09`` at 1.125 GHz), as the late change's decode does, and one net
+crosses to the centre through that group's spare ``BUFx2``. An ``OAI21``
+with its B input on the group's spare tie-high cell serves as the NOR2 that
+the group had run out of. The slowest edge on the changed nets then fell to
+200.4 ps, and no limit was violated.
+
+Held copies at 1.25 GHz
+-----------------------
+
+At 1.25 GHz every non-inverted copy of ``apb_pwrite`` within reach had
+wiring on M6 or M7, which may not change, so the stage stopped::
+
+    Error: metal_fix.tcl, 200 no copy of apb_pwrite off the held layers
+
+The stage now takes the nearest copy of the other polarity that has no held
+wiring and puts a spare inverter after it::
+
+    Metal fix: apb_pwrite: every copy of its polarity has held wiring, so _04165_ is inverted
