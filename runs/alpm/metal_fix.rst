@@ -29,10 +29,10 @@ the port buffer (``BUFx2``) at the north edge, since synthesis decoded them
 beside the ports. The fix had stretched those nets 170 um to the centre.
 The decode of those inputs now stands on the spare group at the north edge
 (``spare_g09`` at 1.125 GHz), as the late change's decode does, and one net
-crosses to the centre through that group's spare ``BUFx2``. An ``OAI21``
-with its B input on the group's spare tie-high cell serves as the NOR2 that
-the group had run out of. The slowest edge on the changed nets then fell to
-200.4 ps, and no limit was violated.
+crosses to the centre. An ``OAI21`` with its B input on the group's spare
+tie-high cell serves as the NOR2 that the group had run out of. With the
+crossing net on the group's ``BUFx2``, the slowest edge on the changed nets
+fell to 200.4 ps, and no limit was violated.
 
 Held copies at 1.25 GHz
 -----------------------
@@ -46,3 +46,21 @@ The stage now takes the nearest copy of the other polarity that has no held
 wiring and puts a spare inverter after it::
 
     Metal fix: apb_pwrite: every copy of its polarity has held wiring, so _04165_ is inverted
+
+On the late-change revision at 1.25 GHz even that was not enough: every copy
+of ``apb_penable``, of either polarity, and the port's own net had wiring on
+M6 or M7, since the late change had routed its own decode to them::
+
+    apb_penable root apb_penable: M2 M3 M4 M5 M6 M7 VIA12 VIA23 VIA34 VIA45 VIA56 VIA67
+      -> rebuffer1159 BUFx3_ASAP7_75t_R net net1159: M2 M3 M4 M5 M6 M7 ...
+    Error: metal_fix.tcl, 222 no copy of apb_penable off the held layers
+
+Synthesis decodes the APB setup phase, ``psel & ~penable``, beside the ports
+as a NOR2 of a copy of ``apb_penable`` and an inverted copy of ``apb_psel``
+(``_09047_`` there, driving ``_04122_`` on M2 to M4). The stage now looks
+for that gate by its inputs and takes its output where it has no held
+wiring, and decodes the ports anew only where it finds none (the
+1.125 GHz tops). The crossing net is driven by the group's ``INVx2``, which
+leaves the group's buffer free for a port whose copies are all held: such a
+port's own net then takes the spare ``BUFx2``, so that it still reaches
+buffers only.
