@@ -83,9 +83,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties the top's scan outputs low"
 
-# Each slice draws 26.21 mW on the workload by its own sign-off run at 800 ps,
-# and all four pipes run alike. A top run counts the slices at zero in its power
-# and IR drop unless the figure is stated here.
 # The fix rewires spare gates only: every base layer (cells, places, fill)
 # stays as in the start layout, as do the ports, pins, outline and clock tree,
 # and so do M6 and M7, where the grid and the clock trunk run, with the vias
@@ -102,5 +99,8 @@ figure = "eco_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
 max = 0
 
+# Each slice draws 26.30 mW on the workload by its own sign-off run at 800 ps,
+# and all four pipes run alike. A top run counts the slices at zero in its power
+# and IR drop unless the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 26.21 }
+macro_mw = { alpm_slice = 26.30 }
