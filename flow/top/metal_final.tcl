@@ -8,6 +8,33 @@ read_physical_libraries
 read_lef $::env(SLICE_LEF)
 read_def $build_dir/final.def
 set block [ord::get_db_block]
+
+# Supply ports last
+# Read from the DEF, the supply ports come first, and the abstract then
+# lists them ahead of the signal pins, where every other revision's has them
+# last. Each is made again, so it goes to the end.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set type [$bterm getSigType]
+  set special [$bterm isSpecial]
+  set pins [lmap bpin [$bterm getBPins] {
+    list [$bpin getPlacementStatus] [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  }]
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $type
+  if {$special} { $bterm setSpecial }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes { odb::dbBox_create $bpin {*}$box }
+    $bpin setPlacementStatus $status
+  }
+}
 read_corner_libraries {SS FF}
 read_liberty -corner SS $::env(SLICE_LIB)
 read_liberty -corner FF $::env(SLICE_FAST_LIB)
