@@ -70,12 +70,27 @@ change, so its RTL and testbench changes come in two pairs in ``metal/``.
      - The read-only word decode and the new input of the error register in
        ``alpm_apb``, against the frozen sources
    * - ``metal/tb.patch``
-     - The testbench's runs for the rule (new ``+test=`` runs), against the
-       frozen testbench
+     - The run ``+test=ro_write`` for the rule, and the ``apb`` run's writes to
+       read-only registers, which now expect an error, against the frozen
+       testbench
    * - ``metal/rtl_eco.patch``
      - The same RTL change, against the late change's patched ``alpm_apb``
    * - ``metal/tb_eco.patch``
      - The same runs, against the late change's patched testbench
+
+``ro_write`` writes the complement of every read-only register (``ID``,
+``STATUS``, every counter word and every ``DBG_DATA`` word) at reset values,
+again with lookups on all four pipes and phase 0 held in the queue by a
+cleared ``CTRL.ENABLE``, and again over the data of a debug read. Each write
+must complete with ``apb_pslverr`` in as many APB cycles as the read before
+it, and the read after it must find the register unchanged, or a counter
+moved on only by its own events. Writes to ``CTRL``, ``ERRORS`` and
+``DBG_ADDR`` must take effect without an error. The first access after
+each of three APB resets (a core word, ``ID`` and ``CTRL``), and a run of
+back-to-back writes from the first APB cycle after a core reset, must
+complete as the rule says. On RTL without the fix the run fails at its first
+write (``write to read-only 004 completed with pslverr 0, expected 1``), and
+so does the patched ``apb`` run.
 
 For the base, ``metal/rtl.patch`` and ``metal/tb.patch`` are applied to a
 copy of the frozen sources. For the late change, ``rtl.patch`` and
