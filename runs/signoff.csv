@@ -16,7 +16,7 @@ alpm,timed_endpoints,11223
 alpm,wire_length_um,178925
 alpm_1250,bench_latency_cycles,14
 alpm_1250,bench_lookups_per_frame,124
-alpm_1250,cell_area_um2,1207.34
+alpm_1250,cell_area_um2,1241.76
 alpm_1250,core_area_um2,126413
 alpm_1250,die_area_um2,127987
 alpm_1250,excepted_endpoints,360
@@ -26,7 +26,7 @@ alpm_1250,max_delays_ns,21.84
 alpm_1250,period_ns,0.8
 alpm_1250,power_mw,141.1
 alpm_1250,setup_slack_ns,0.039759
-alpm_1250,synth_cells,6226
+alpm_1250,synth_cells,6416
 alpm_1250,timed_endpoints,11223
 alpm_1250,wire_length_um,181619
 alpm_1250_eco,bench_commit_delay_base_cycles,32
