@@ -139,10 +139,12 @@ SIGNOFF_STEPS := \
 
 # The four tops are signed off after the slice's own run, which their
 # levels check needs, SIGNOFF_TOPS_AT_ONCE at a time with six threads each.
-# A top run takes up to SIGNOFF_TOP_GB of memory: a machine of 48 GB takes two
-# at once, so one make signoff, or two side by side with
-# SIGNOFF_TOPS_AT_ONCE=1. A run that was killed or crashed gives no verdict
-# and counts as failed. Each run's lines are shown once its batch has ended.
+# A top run takes up to about 10 GB: three at once, with the project's steps
+# beside them, took 32 GB of a 48 GB machine, and four at once were killed
+# for memory there. Such a machine takes one make signoff, or two side by side
+# with SIGNOFF_TOPS_AT_ONCE=1. A run that was killed or crashed gives no
+# verdict and counts as failed. Each run's lines are shown once its batch has
+# ended.
 SIGNOFF_TOP_CONFIGS := $(TOP_CONFIG) $(ECO_CONFIG) $(METAL_CONFIG) $(ECO_METAL_CONFIG)
 SIGNOFF_TOPS_AT_ONCE ?= 2
 
