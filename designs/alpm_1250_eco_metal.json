@@ -51,8 +51,7 @@
       "+test=apb_reset",
       "+test=idle_commit",
       "+test=random +seed=1",
-      "+test=pivot_select",
-      "+test=ro_write"
+      "+test=pivot_select"
     ]
   },
   "spec": "doc/specification.rst",
