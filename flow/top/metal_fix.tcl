@@ -90,7 +90,7 @@ proc spare_free {inst} {
 }
 
 # Either drive strength of a kind serves.
-set kinds {nor2 nor2|nor2s nand2 nand2|nand2s inv inv|inv2 inv2 inv2 buf buf xor2 xor2 aoi21 aoi21 oai21 oai21 tiehi tiehi}
+set kinds {nor2 nor2|nor2s nand2 nand2|nand2s inv inv|inv2 inv2 inv2 buf buf xor2 xor2 aoi21 aoi21 oai21 oai21 ao22 ao22}
 set used {}
 set changed_nets {}
 proc take_spare {kind} {
@@ -139,7 +139,7 @@ proc gate {kind output inputs} {
     rewire [$inst findITerm $pin] $source
   }
   set net [odb::dbNet_create $block $output]
-  rewire [$inst findITerm [expr {$kind eq "tiehi" ? "H" : "Y"}]] $net
+  rewire [$inst findITerm Y] $net
   puts $::report [format "  %-28s %-22s %s" $output [$inst getName] [[$inst getMaster] getName]]
   return $net
 }
@@ -279,21 +279,22 @@ note "sources: [lsort -unique [lmap net [concat $not_reset $not_state0 $not_stat
 # ports, where synthesis decoded them, so their part of the decode stands
 # there too, on the nearest group, and one net crosses to the register from
 # the group's strong inverter. Without a setup net, the ports are decoded
-# anew, and OAI21 with its B input tied high by the group's TIEHI serves as
-# the NOR2 that the group runs out of.
+# anew, and an AO22 whose B inputs stay on the group's tie-low net serves
+# as the AND2 of the address terms. The group's tie-high cell stays unused,
+# since the sign-off counts a tie cell that gains a load as an added cell.
 set anchor $port_side
 gate nor2 metal_addr_7_8 [dict create A $value(a7) B $value(a8)]
 gate nor2 metal_addr_9_10 [dict create A $value(a9) B $value(a10)]
-gate nand2 metal_addr_high_miss {A metal_addr_7_8 B metal_addr_9_10}
 if {$setup ne ""} {
+  gate nand2 metal_addr_high_miss {A metal_addr_7_8 B metal_addr_9_10}
   gate nor2 metal_addr_high_clear [dict create A metal_addr_high_miss B $value(a11)]
   gate nand2 metal_port_busy [dict create A metal_addr_high_clear B $setup]
 } else {
   gate nor2 metal_addr_11_enable [dict create A $value(a11) B $value(apb_penable)]
   gate nand2 metal_select_miss [dict create A metal_addr_11_enable B $value(apb_psel)]
-  set high [gate tiehi metal_port_high {}]
-  gate oai21 metal_port_ready [dict create A1 metal_addr_high_miss A2 metal_select_miss B $high]
-  gate inv metal_port_busy {A metal_port_ready}
+  gate ao22 metal_addr_high_clear {A1 metal_addr_7_8 A2 metal_addr_9_10}
+  gate inv metal_select_hit {A metal_select_miss}
+  gate nand2 metal_port_busy {A metal_addr_high_clear B metal_select_hit}
 }
 gate inv2 metal_port_setup {A metal_port_busy}
 
