@@ -34,7 +34,7 @@ alpm_1250_eco,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco,bench_latency_cycles,14
 alpm_1250_eco,bench_lookups_per_frame,124
 alpm_1250_eco,bench_workload_end_ns,5186
-alpm_1250_eco,cell_area_um2,1210.15
+alpm_1250_eco,cell_area_um2,1244.58
 alpm_1250_eco,core_area_um2,126413
 alpm_1250_eco,die_area_um2,127987
 alpm_1250_eco,eco_cells,24
@@ -64,7 +64,7 @@ alpm_eco,max_delays_ns,22.0445
 alpm_eco,period_ns,0.8889
 alpm_eco,power_mw,131.845
 alpm_eco,setup_slack_ns,0.05259
-alpm_eco,synth_cells,6366
+alpm_eco,synth_cells,6151
 alpm_eco,timed_endpoints,11232
 alpm_eco,wire_length_um,179241
 alpm_slice,bench_latency_cycles,14
