@@ -29,10 +29,9 @@ the port buffer (``BUFx2``) at the north edge, since synthesis decoded them
 beside the ports. The fix had stretched those nets 170 um to the centre.
 The decode of those inputs now stands on the spare group at the north edge
 (``spare_g09`` at 1.125 GHz), as the late change's decode does, and one net
-crosses to the centre. An ``OAI21`` with its B input on the group's spare
-tie-high cell serves as the NOR2 that the group had run out of. With the
-crossing net on the group's ``BUFx2``, the slowest edge on the changed nets
-fell to 200.4 ps, and no limit was violated.
+crosses to the centre. With the crossing net on the group's ``BUFx2``, the
+slowest edge on the changed nets fell to 200.4 ps, and no limit was
+violated.
 
 Held copies at 1.25 GHz
 -----------------------
@@ -64,3 +63,21 @@ wiring, and decodes the ports anew only where it finds none (the
 leaves the group's buffer free for a port whose copies are all held: such a
 port's own net then takes the spare ``BUFx2``, so that it still reaches
 buffers only.
+
+A spare tie-high cell counts as added
+-------------------------------------
+
+In that version the port-side decode used an ``OAI21`` with its B input on
+the group's spare tie-high cell as a NOR2, because the group had run out of
+NOR2 cells. The sign-off's frozen check passed, but its goals failed on the
+1.125 GHz base with the fix::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail eco_cells: 1 (at most 0)
+    figures: ... cells_added 1, cells_removed 0, cells_resized 0, cells_moved 0
+
+The instance lists of the start and the fixed layout were the same, so the
+one added cell is the tie-high cell, which the sign-off counts once it
+drives a net. The decode now builds the AND of the address terms from an
+``AO22`` whose B inputs stay on the group's tie-low net, and no tie cell is
+used.
