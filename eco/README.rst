@@ -72,7 +72,9 @@ change, so its RTL and testbench changes come in two pairs in ``metal/``.
    * - ``metal/tb.patch``
      - The run ``+test=ro_write`` for the rule, and the ``apb`` run's writes to
        read-only registers, which now expect an error, against the frozen
-       testbench
+       testbench. The ``apb`` run also runs the ``ro_write`` sequence after
+       its own, from a fresh reset of both sides, since the sign-off takes
+       twelve runs at most and the revisions already have twelve.
    * - ``metal/rtl_eco.patch``
      - The same RTL change, against the late change's patched ``alpm_apb``
    * - ``metal/tb_eco.patch``

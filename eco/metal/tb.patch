@@ -17,7 +17,39 @@
      read_data = apb_prdata;
      error = apb_pslverr;
      @(posedge apb_pclk);
-@@ -1216,13 +1219,13 @@
+@@ -980,6 +983,31 @@
+     apb_checking = 1'b1;
+   endtask
+ 
++  // Both resets as at the start, for a second sequence in the same run. The
++  // table is empty again, so lookups carry no key until the next phase.
++  task automatic restart_bench();
++    assert_core_reset();
++    @(posedge apb_pclk);
++    #1.0;
++    apb_presetn = 1'b0;
++    apb_reset_f = apb_cycle + 1;
++    apb_reset_e = -1;
++    lookup_start = 0;
++    lookup_count = 0;
++    exact_mode = 1'b0;
++    upd_pos = 0;
++    upd_end = 0;
++    wait_cycles(12);
++    @(posedge apb_pclk);
++    #1.0;
++    apb_presetn = 1'b1;
++    apb_reset_e = apb_cycle + 1;
++    release_core_reset();
++    wait (cycle >= core_reset_e + 3);
++    wait (apb_cycle >= apb_reset_e + 3);
++    @(posedge apb_pclk);
++  endtask
++
+   // end of run
+ 
+   task automatic final_checks();
+@@ -1216,13 +1244,13 @@
      write_reg(CTRL, 32'h1);
      expect_reg(CTRL, 32'h1, "CTRL after writing 1");
  
@@ -38,7 +70,7 @@
      expect_reg(ID, 32'h414C504D, "ID after a write");
      expect_reg(STATUS, 32'h2, "STATUS after a write");
      expect_reg(LINE_WRITES, 32'h0, "LINE_WRITES after a write");
-@@ -1258,6 +1261,210 @@
+@@ -1258,6 +1286,210 @@
      expect_reg(STATUS, 32'h2, "STATUS when idle");
    endtask
  
@@ -249,7 +281,7 @@
    task automatic expect_every_counter(input bit nonzero, input string what);
      logic [11:0] counters [4];
      logic [31:0] value;
-@@ -1524,7 +1731,10 @@
+@@ -1524,7 +1756,10 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -261,7 +293,21 @@
      start_bench();
      case (test_name)
        "workload":
-@@ -1545,6 +1755,8 @@
+@@ -1535,8 +1770,12 @@
+         test_slot_errors();
+       "queue_full":
+         test_queue_full();
+-      "apb":
++      "apb": begin
+         test_apb();
++        final_checks();
++        restart_bench();
++        test_ro_write();
++      end
+       "core_reset":
+         test_core_reset();
+       "apb_reset":
+@@ -1545,6 +1784,8 @@
          test_random(seed);
        "idle_commit":
          test_idle_commit();
