@@ -166,7 +166,7 @@ or run that covers it.
        counts cells by kind leaves spares out.
      - ``make check-floorplan`` and ``make check-floorplan-top`` on the
        final layouts with spares
-     - open
+     - closed: both checks pass on the final layouts of both grades, with 266 spares in the slice and 190 at the top
    * - MR-2
      - The late change took its ``scan_en`` leaf as the nearest driver of
        any scan flip-flop's SE net. A spare scan flip-flop's SE net is its
@@ -182,7 +182,7 @@ or run that covers it.
        the clock and ``scan_en`` leaves of the new flip-flop (``... takes
        clock leaf X and scan_en leaf Y``) and the chain it joined
        (``... joins chain 19 after ...``)
-     - open
+     - closed: the scan shift of the late change passes at both grades, and its stage names the leaves (``scan_en_tree_0_56`` at 1.125 GHz, ``scan_en_tree_0_60`` at 1.25 GHz) and the place in chain 19 after ``u_apb.ctrl_enable``
    * - MR-3
      - The late change's RTL patch rewrites the APB block's error and
        ``CTRL`` lines beside those that the fix touches, and moves the core
@@ -194,7 +194,7 @@ or run that covers it.
        one on the late change's patched copy.
      - The source steps of both fixed revisions at both grades
        (``make metal-sources``, with ``REVISION=eco`` and ``GRADE=1250``)
-     - open
+     - closed: every patch of both pairs applies with no offset or fuzz at both grades
    * - MR-4
      - An incremental route moves neighbouring wires and the clock trunk
        whatever their wire type, and lowering the top layer on a routed
@@ -206,7 +206,7 @@ or run that covers it.
        wiring is spliced into the patched DEF.
      - The sign-off's frozen check with its held layers (M6, M7 and their
        vias) on the four fixed tops
-     - open
+     - closed: the frozen check passes on all four fixed tops, and every mask change list names V5, M6, V6 and M7 unchanged
    * - MR-5
      - The frozen clock-tree check covers the tree's cells, places and
        sinks, so a spare flip-flop joined to a clock leaf fails it. The rule
@@ -216,4 +216,4 @@ or run that covers it.
        block's error register.
      - The frozen check's clock tree and ``cells_added`` = 0 on the four
        fixed tops
-     - open
+     - closed: the frozen check passes its clock-tree item on all four fixed tops, with ``cells_added`` = 0
