@@ -39,7 +39,7 @@ Held copies at 1.25 GHz
 At 1.25 GHz every non-inverted copy of ``apb_pwrite`` within reach had
 wiring on M6 or M7, which may not change, so the stage stopped::
 
-    Error: metal_fix.tcl, 200 no copy of apb_pwrite off the held layers
+    no copy of apb_pwrite off the held layers
 
 The stage now takes the nearest copy of the other polarity that has no held
 wiring and puts a spare inverter after it::
@@ -52,7 +52,7 @@ M6 or M7, since the late change had routed its own decode to them::
 
     apb_penable root apb_penable: M2 M3 M4 M5 M6 M7 VIA12 VIA23 VIA34 VIA45 VIA56 VIA67
       -> rebuffer1159 BUFx3_ASAP7_75t_R net net1159: M2 M3 M4 M5 M6 M7 ...
-    Error: metal_fix.tcl, 222 no copy of apb_penable off the held layers
+    no copy of apb_penable off the held layers
 
 Synthesis decodes the APB setup phase, ``psel & ~penable``, beside the ports
 as a NOR2 of a copy of ``apb_penable`` and an inverted copy of ``apb_psel``
