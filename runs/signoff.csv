@@ -48,6 +48,41 @@ alpm_1250_eco,setup_slack_ns,0.039761
 alpm_1250_eco,synth_cells,6169
 alpm_1250_eco,timed_endpoints,11232
 alpm_1250_eco,wire_length_um,181904
+alpm_1250_eco_metal,bench_commit_delay_base_cycles,32
+alpm_1250_eco_metal,bench_commit_delay_idle_cycles,8.3
+alpm_1250_eco_metal,bench_latency_cycles,14
+alpm_1250_eco_metal,bench_lookups_per_frame,124
+alpm_1250_eco_metal,bench_workload_end_ns,5186
+alpm_1250_eco_metal,cell_area_um2,1244.58
+alpm_1250_eco_metal,core_area_um2,126413
+alpm_1250_eco_metal,die_area_um2,127987
+alpm_1250_eco_metal,eco_cells,0
+alpm_1250_eco_metal,excepted_endpoints,364
+alpm_1250_eco_metal,exceptions,17
+alpm_1250_eco_metal,hold_slack_ns,0.010353
+alpm_1250_eco_metal,max_delays_ns,21.84
+alpm_1250_eco_metal,period_ns,0.8
+alpm_1250_eco_metal,power_mw,141.474
+alpm_1250_eco_metal,setup_slack_ns,0.031314
+alpm_1250_eco_metal,synth_cells,6218
+alpm_1250_eco_metal,timed_endpoints,11232
+alpm_1250_eco_metal,wire_length_um,180319
+alpm_1250_metal,bench_latency_cycles,14
+alpm_1250_metal,bench_lookups_per_frame,124
+alpm_1250_metal,cell_area_um2,1241.76
+alpm_1250_metal,core_area_um2,126413
+alpm_1250_metal,die_area_um2,127987
+alpm_1250_metal,eco_cells,0
+alpm_1250_metal,excepted_endpoints,360
+alpm_1250_metal,exceptions,15
+alpm_1250_metal,hold_slack_ns,0.010307
+alpm_1250_metal,max_delays_ns,21.84
+alpm_1250_metal,period_ns,0.8
+alpm_1250_metal,power_mw,141.452
+alpm_1250_metal,setup_slack_ns,0.031697
+alpm_1250_metal,synth_cells,6205
+alpm_1250_metal,timed_endpoints,11223
+alpm_1250_metal,wire_length_um,179909
 alpm_eco,bench_commit_delay_base_cycles,21.8
 alpm_eco,bench_commit_delay_idle_cycles,7.4
 alpm_eco,bench_latency_cycles,14
@@ -67,6 +102,41 @@ alpm_eco,setup_slack_ns,0.05259
 alpm_eco,synth_cells,6151
 alpm_eco,timed_endpoints,11232
 alpm_eco,wire_length_um,179241
+alpm_eco_metal,bench_commit_delay_base_cycles,21.8
+alpm_eco_metal,bench_commit_delay_idle_cycles,7.4
+alpm_eco_metal,bench_latency_cycles,14
+alpm_eco_metal,bench_lookups_per_frame,124
+alpm_eco_metal,bench_workload_end_ns,5518
+alpm_eco_metal,cell_area_um2,1216.61
+alpm_eco_metal,core_area_um2,126413
+alpm_eco_metal,die_area_um2,127987
+alpm_eco_metal,eco_cells,0
+alpm_eco_metal,excepted_endpoints,364
+alpm_eco_metal,exceptions,17
+alpm_eco_metal,hold_slack_ns,0.010387
+alpm_eco_metal,max_delays_ns,22.0445
+alpm_eco_metal,period_ns,0.8889
+alpm_eco_metal,power_mw,131.52
+alpm_eco_metal,setup_slack_ns,0.052121
+alpm_eco_metal,synth_cells,6146
+alpm_eco_metal,timed_endpoints,11232
+alpm_eco_metal,wire_length_um,181667
+alpm_metal,bench_latency_cycles,14
+alpm_metal,bench_lookups_per_frame,124
+alpm_metal,cell_area_um2,1213.8
+alpm_metal,core_area_um2,126413
+alpm_metal,die_area_um2,127987
+alpm_metal,eco_cells,0
+alpm_metal,excepted_endpoints,360
+alpm_metal,exceptions,15
+alpm_metal,hold_slack_ns,0.010377
+alpm_metal,max_delays_ns,22.0445
+alpm_metal,period_ns,0.8889
+alpm_metal,power_mw,131.502
+alpm_metal,setup_slack_ns,0.052121
+alpm_metal,synth_cells,6129
+alpm_metal,timed_endpoints,11223
+alpm_metal,wire_length_um,181355
 alpm_slice,bench_latency_cycles,14
 alpm_slice,bench_lookups_per_frame,124
 alpm_slice,cell_area_um2,2591.84
