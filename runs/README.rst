@@ -176,6 +176,15 @@ Slice
      - 0
      - 2,592 (cells only)
      - 15,999
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``, ``../alpm/spares``)
+     - sign-off, PASS
+     - +118.4
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 2,634.6 (cells only)
+     - 16,496
 
 Slice, 1.25 GHz grade
 ---------------------
@@ -259,6 +268,15 @@ clocks and electrical checks (``../alpm_slice_1250/closure``).
      - 0
      - 2,575 (cells only)
      - 15,950
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``, ``../alpm/spares``)
+     - sign-off, PASS
+     - +68.4
+     - 0
+     - +12.0 (FF)
+     - 
+     - 0
+     - 2,619.4 (cells only)
+     - 16,526
 
 Top
 ---
@@ -467,6 +485,15 @@ Area is the top's own cells and SRAMs, without the slices.
      - 0
      -
      - 8,411
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``, ``../alpm/spares``)
+     - sign-off, PASS
+     - +52.1
+     - 0
+     - +10.4 (FF)
+     - 
+     - 0
+     - 1,213.8 (cells only)
+     - 8,630
 
 Top, 1.25 GHz grade
 -------------------
@@ -541,6 +568,15 @@ grade, in ``alpm/``.
      - 0
      -
      - 8,551
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``, ``../alpm/spares``)
+     - sign-off, PASS
+     - +32.2
+     - 0
+     - +10.3 (FF)
+     - 
+     - 0
+     - 1,241.8 (cells only)
+     - 9,067
 
 Late-change revision
 --------------------
@@ -624,6 +660,15 @@ in ``alpm_eco/``.
      - 0
      -
      - 8,435
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``), ``alpm_eco``
+     - sign-off, PASS
+     - +52.1
+     - 0
+     - +10.4 (FF)
+     - 24
+     - 0
+     - 
+     - 8,654
    * - 1.25 GHz grade, whole sign-off of ``alpm_1250_eco`` (``../alpm_1250/closure``)
      - sign-off, PASS
      - +49.0
@@ -651,8 +696,69 @@ in ``alpm_eco/``.
      - 0
      -
      - 8,575
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1`` (``../make_signoff``), ``alpm_1250_eco``
+     - sign-off, PASS
+     - +32.3
+     - 0
+     - +10.3 (FF)
+     - 24
+     - 0
+     - 
+     - 9,091
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay
 against apb_pclk, was timed into every clk endpoint. Its record is the
 constraints record of the top.
+
+Write-error fix in metal
+------------------------
+
+Each fixed revision is its start revision's routed top with spare gates
+rewired, so it adds no cell (``../alpm/metal_fix``). Nets are those routed
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 9 7 9 10 8 8
+
+   * - Run (record)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Cells added
+     - Spares used
+     - Nets
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1``, ``alpm_metal``
+     - sign-off, PASS
+     - +52.1
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 29
+     - 56
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1``, ``alpm_eco_metal``
+     - sign-off, PASS
+     - +52.1
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 29
+     - 56
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1``, ``alpm_1250_metal``
+     - sign-off, PASS
+     - +31.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 25
+     - 52
+   * - Release 1.2, clean ``make signoff`` of ``13cdfd1``, ``alpm_1250_eco_metal``
+     - sign-off, PASS
+     - +31.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 25
+     - 52

@@ -1,6 +1,175 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 1.2
+-----------
+
+``make signoff GRADE=1125 SIGNOFF_TOPS_AT_ONCE=1`` and ``make signoff
+GRADE=1250 SIGNOFF_TOPS_AT_ONCE=1`` ran on two fresh clones of commit
+``13cdfd1`` (release 1.2), each with ``build/`` an empty folder and nothing
+beside the checkout, side by side on this machine (15 cores, 47 GB): the
+1.125 GHz grade in 7,747 s (129 minutes, 22:47:26 to 00:56:33 UTC, 2026-12-21 to 22) and the 1.25 GHz grade in 7,867 s (131 minutes, to 00:58:33 UTC). Each built
+its grade's slice and top from the RTL to GDS with the spare cells, the
+late change on the routed top, the write-error fix in metal on both routed
+tops with their mask change lists, the hand-off views of all four
+revisions, ran the project's own checks and every planted fault, then the
+sign-off command on the slice and on the four tops one at a time, since two
+grades ran side by side. Every step of both passed. The 1.125 GHz grade::
+
+    == make gds-slice views-slice
+    == make gds-top
+    == make eco-sources synth-top-hier-eco late-change gds-late-change
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make handoff handoff-check
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=metal
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco_metal
+    handoff-check: 0 of 8 reads failed
+    == make handoff-compare
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    == make flat-timing-check view-error
+    flat timing: PASS
+    == make flat-timing-check-eco
+    flat timing of the late change: PASS
+    == make flat-timing-check-metal
+    flat timing of alpm_metal: PASS
+    == make flat-timing-check-metal REVISION=eco
+    flat timing of alpm_eco_metal: PASS
+    == make check-floorplan CHECK_STAGE=final
+    check_floorplan: all passed
+    == make check-floorplan-top CHECK_TOP_STAGE=final
+    check_floorplan_top: all passed
+    == make check-vt
+    PASS vt: alpm_slice, 16230 cells, LVT 313, RVT 15917, SLVT 0 (0.0%, at most 35%); 266 spare cells apart
+    PASS vt: alpm, 8440 cells, LVT 610, RVT 7830, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco, 8464 cells, LVT 616, RVT 7848, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_metal, 8440 cells, LVT 610, RVT 7830, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco_metal, 8464 cells, LVT 616, RVT 7848, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    == make check-pins
+    PASS pins: alpm_slice, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make check-spares
+    PASS spares: alpm_slice, 14 groups whole, every logic cell within 40 um
+    PASS spares: alpm, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_metal, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco_metal, 10 groups whole, every logic cell within 150 um
+    == make scan-sim-slice scan-sim-top scan-sim-top-eco
+    SCAN PASS 4 chains, 3743 flip-flops, 3999 bits checked at each scan_out
+    SCAN PASS 20 chains, 16442 flip-flops, 16698 bits checked at each scan_out
+    SCAN PASS 20 chains, 16443 flip-flops, 16699 bits checked at each scan_out
+    == make reset-sim
+    RESET PASS 4 runs, no control output unknown after reset
+    == make equiv-slice equiv-top-eco
+    EQUIV PASS alpm_slice after global placement equals its RTL (2 s)
+    EQUIV PASS alpm after the late change equals its patched RTL (2 s)
+    == make bench-eco
+    12 passed, 0 failed
+    == make bench-metal
+    13 passed, 0 failed
+    == make bench-metal REVISION=eco
+    13 passed, 0 failed
+    == make faults
+    check_floorplan_top failed the moved slice, as it must
+    check_floorplan_top failed the inverted chain, as it must
+    SCAN PASS the testbench finds the cut chain
+    RESET PASS the testbench finds the missing reset term
+    EQUIV PASS the changed gate is found (7 s)
+    EQUIV PASS the changed decision gate is found (54 s)
+    handoff-check failed the unresolved copy, as it must
+    handoff-check failed the missing_pin copy, as it must
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 1 of 13 views differ
+    handoff-compare failed the moved pin, as it must
+    check-vt failed the slice in SLVT only, as it must
+    check-pins failed the moved pin, as it must
+    check-spares failed the slice without spare_g03, as it must
+    == signoff run signoff/alpm_slice.toml -j 8
+    SIGNOFF PASS alpm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff-tops: 0 of 4 runs failed
+    signoff: 0 step(s) failed
+
+The 1.25 GHz grade gave the same lines with these figures::
+
+    == make check-vt
+    PASS vt: alpm_slice_1250, 16260 cells, LVT 447, RVT 15813, SLVT 0 (0.0%, at most 35%); 266 spare cells apart
+    PASS vt: alpm_1250, 8877 cells, LVT 1389, RVT 7488, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_eco, 8901 cells, LVT 1396, RVT 7505, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_metal, 8877 cells, LVT 1389, RVT 7488, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_eco_metal, 8901 cells, LVT 1396, RVT 7505, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    == make check-pins
+    PASS pins: alpm_slice_1250, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm_1250, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_eco_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make check-spares
+    PASS spares: alpm_slice_1250, 14 groups whole, every logic cell within 40 um
+    PASS spares: alpm_1250, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_eco, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_metal, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_eco_metal, 10 groups whole, every logic cell within 150 um
+    == make faults
+    EQUIV PASS the changed gate is found (9 s)
+    EQUIV PASS the changed decision gate is found (54 s)
+    == signoff run signoff/alpm_slice_1250.toml -j 8
+    SIGNOFF PASS alpm_slice_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff-tops: 0 of 4 runs failed
+    signoff: 0 step(s) failed
+
+Every final DEF of both clones, slices and tops of all four revisions, was
+byte for byte the one of the working build at the same commit, whose whole
+sign-off runs had recorded ``runs/signoff.csv``; the record checks found
+the figures equal. With nothing beside the checkouts the lock check had no
+lock to compare and was not applicable.
+
+``signoff run --release`` ran on that working build at ``13cdfd1``, with the
+lock beside it, on all ten configurations, while the clean runs went on:
+the two slices first, then the tops one at a time while the clean runs' own
+tops were running, so that no more than three top runs shared the machine.
+The final verdicts::
+
+    SIGNOFF PASS alpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check passed in each, the ``levels`` check of each top found its
+slice's release run passing on the same GDS and RTL, the frozen check of
+each late change and each fixed top passed (11 of 11 items for the fixed
+tops, with ``base_layers`` and the held layers), and each record check
+found the figures of ``runs/signoff.csv`` again. The slices' release runs
+had ended before the first top's began, so the ``levels`` failure of
+release 1.1 did not recur. The release runs took 19 to 23 minutes a top,
+and the whole set ran from 22:47 to 01:24 UTC.
+
 Release 1.1
 -----------
 

@@ -10,10 +10,16 @@ builds every change in a master table and writes it into the four replicas
 in reserved slots by copy-then-redirect, so lookups never stop and always
 see one complete version of the table. The block is implemented on ASAP7
 (SS, 0.63 V, 100 C) in two speed grades from the same RTL and on the same
-footprint, 1.125 GHz and 1.25 GHz (`make GRADE=1125` or `GRADE=1250`). Each
-grade is delivered in two revisions: the base, and a late-change revision
-that adds `CTRL` bit 1 `IDLE_COMMIT` (commits also in idle cycles) by a
-functional ECO on the base's routed top.
+footprint, 1.125 GHz and 1.25 GHz (`make GRADE=1125` or `GRADE=1250`).
+
+Both levels carry spare cells, 19-cell groups for 2% of their logic, for
+fixes in metal. Each grade is delivered in four revisions of the top: the
+base (`alpm`), the late change (`alpm_eco`, which adds `CTRL` bit 1
+`IDLE_COMMIT` by a functional ECO on the base's routed top), and each of
+the two with the write-error fix (`alpm_metal`, `alpm_eco_metal`), in which
+a write to a read-only register completes with `apb_pslverr` = 1. The fix
+is made in metal alone, by rewiring spare gates on the routed top with every
+base layer, M6 and M7 frozen.
 
 ![The routed top at 1.25 GHz: four slices around the keep-out, master and queue SRAMs in the centre column](doc/alpm_1250_layout.png)
 
@@ -24,147 +30,161 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
-Release 1.1 is commit `4fa4780` on `main`: both speed grades, each in both
-revisions. `make signoff` and `make signoff GRADE=1250` ran on fresh clones
-of it, with nothing beside the checkouts and side by side, in 70 and
-69 minutes; every project step passed and the sign-off command gave
-SIGNOFF PASS for all six configurations (`alpm_slice`, `alpm`, `alpm_eco`,
-`alpm_slice_1250`, `alpm_1250`, `alpm_1250_eco`). `signoff run --release`
-on the same clones then gave SIGNOFF PASS for all six; the 1.125 GHz tops
-passed on a second run, since the first, started while the slice's release
-run was still running, failed the sign-off's `levels` check
-(`runs/make_signoff.rst`). The 1.125 GHz grade's layouts of this release
-differ from release 1.0.1's: it took the fixes made for the new grade
-(below).
+Release 1.2 is commit `13cdfd1` on `main`: both speed grades, each in
+four revisions, with spare cells at both levels and the write-error fix in
+metal. `make signoff` and `make signoff GRADE=1250` ran on fresh clones of
+it, side by side with nothing beside the checkouts, in 129 and 131 minutes;
+every project step passed, and the sign-off command gave SIGNOFF PASS for
+all ten configurations (`alpm_slice`, `alpm`, `alpm_eco`, `alpm_metal`,
+`alpm_eco_metal` and the same with `_1250`). `signoff run --release` gave
+SIGNOFF PASS for all ten on the working build at the same commit, whose
+layouts the clean runs rebuilt byte for byte (`runs/make_signoff.rst`). The
+commits after `13cdfd1` change only this README and the records in `runs/`.
 
-The commits after `4fa4780` on `main` change only this README, the
-integration notes and the records in `runs/`; they build the same layouts.
-
-Release 1.0.1 is commit `7f1b6af`, the 1.125 GHz grade alone. Release 1.0
-is commit `4420496`. Both were signed off the same way
+Release 1.1 is commit `4fa4780`: both grades in two revisions, without
+spares. Release 1.0.1 is commit `7f1b6af` and release 1.0 commit `4420496`,
+the 1.125 GHz grade alone. All were signed off the same way
 (`runs/make_signoff.rst`).
 
 ## Targets and results
 
-Figures are of the layouts that commit `4fa4780` (release 1.1) builds,
-from the clean `make signoff` runs of that commit (`runs/make_signoff.rst`):
-the sign-off command's whole runs, whose figures the record check found
-equal to `runs/signoff.csv`, flat timing of the same layouts
-(`make flat-timing-check`, `make flat-timing-check-eco`, each with
-`GRADE=`), and the testbench. Figures that rest on the SRAMs' typical-only
-timing and power views are estimates. Records: `runs/README.rst`. The
-1.125 GHz grade was rebuilt and signed off again with the fixes made for the
-new grade (planted high-fanout trees in the slice, the slice's and top's
-grid, the top's clock trunk and hold-buffer removal, the synthesis
-estimate's derate); release 1.0.1's figures are in `runs/signoff.csv`'s
-history and `runs/make_signoff.rst`.
+Figures are of the layouts that release 1.2 builds, from the sign-off
+command's whole runs (their figures are recorded in `runs/signoff.csv`, and
+the clean runs' record checks found them equal), flat timing of the same
+layouts (`make flat-timing-check`, `-eco` and `-metal`, each with `GRADE=`)
+and the testbench. Figures that rest on the SRAMs' typical-only timing and
+power views are estimates. Records: `runs/README.rst`.
 
 ### 1.125 GHz grade
 
-| Target (specification) | `alpm_slice` | `alpm` (base) | `alpm_eco` (late change) | Met |
-|---|---|---|---|---|
-| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +132.3 ps | setup +52.4 ps; flat +46.8 ps | setup +52.6 ps; flat +46.8 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +11.5 ps (FF) | +9.5 ps (FF); flat +11.2 ps | +9.5 ps (FF); flat +11.1 ps | yes |
-| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,494 ps | flat shift +213.1 ps | flat shift +212.3 ps | yes |
-| Clock balance: slices' and top's registers within 10 ps (flat) | | 6.7 ps SS, 6.7 ps FF | 6.7 ps SS, 6.7 ps FF | yes |
-| Valid inputs keep 60 ps for the late change | | commit term +150.6 ps (flat) | commit term +120.6 ps (flat), 30.0 ps spent | yes |
-| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | yes |
-| Slice utilization 52%; die at most 15,900 um2 | 52.1%; 15,533 um2 | | | yes |
-| Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um (1.505), 10.78 um, 127,987 um2, 5.06% | same | yes |
-| SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top | 0.26% | 0.51% (estimate) | 0.51% (estimate) | yes |
-| DRC and LVS | 0 / pass | 0 / pass | 0 / pass | yes |
-| Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14 cycles, 124 | 14 cycles, 124 with the bit set and clear | yes |
-| Power on the workload | 24.55 mW | 131.83 mW with the slices | 131.84 mW | |
-| Cells | 15,999 placed, 4 SRAMs | 8,411 placed, 7 SRAMs | 8,435 placed | smaller than the first estimate |
+| Target (specification) | `alpm_slice` | `alpm` (base) | `alpm_eco` (late change) | `alpm_metal` (base, fix) | `alpm_eco_metal` (late change, fix) | Met |
+|---|---|---|---|---|---|---|
+| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +118.4 ps | +52.1 ps; flat +48.1 ps | +52.1 ps; flat +48.1 ps | +52.1 ps; flat +47.4 ps | +52.1 ps; flat +47.4 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +13.3 ps (FF) | +10.4 ps (FF); flat +10.5 ps | +10.4 ps; flat +10.5 ps | +10.4 ps; flat +10.5 ps | +10.4 ps; flat +10.5 ps | yes |
+| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,512 ps | flat shift +219.6 ps | +219.6 ps | +160.6 ps | +160.5 ps | yes |
+| Clock balance: slices' and top's registers within 10 ps (flat, SS and FF) | | 2.7, 6.5 ps | 2.6, 6.7 ps | 2.7, 6.5 ps | 2.6, 6.7 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) | | +170.6 ps | +145.7 ps | +171.8 ps | +147.3 ps | yes |
+| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 29 spares, 56 nets | 0 added, 0 moved; 29 spares, 56 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 52.4%; 15,533 um2 | | | | | yes |
+| Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um, 10.78 um, 127,987 um2, 5.06% | same | same | same | yes |
+| Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
+| SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
+| IR drop: 2.0% slice, 1.0% top | 0.27% | 0.51% (estimate) | 0.51% | 0.51% | 0.51% | yes |
+| DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
+| Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
+| Power on the workload | 24.47 mW | 131.50 mW with the slices | 131.52 mW | 131.50 mW | 131.52 mW | |
+| Cells placed, with spares | 16,496, 4 SRAMs | 8,630, 7 SRAMs | 8,654 | 8,630 | 8,654 | |
 
 ### 1.25 GHz grade
 
-| Target (specification) | `alpm_slice_1250` | `alpm_1250` (base) | `alpm_1250_eco` (late change) | Met |
+| Target (specification) | `alpm_slice_1250` | `alpm_1250` (base) | `alpm_1250_eco` (late change) | `alpm_1250_metal` (base, fix) | `alpm_1250_eco_metal` (late change, fix) | Met |
+|---|---|---|---|---|---|---|
+| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +68.4 ps | +32.2 ps; flat +26.9 ps | +32.3 ps; flat +26.9 ps | +31.7 ps; flat +26.5 ps | +31.3 ps; flat +26.1 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +12.0 ps (FF) | +10.3 ps (FF); flat +11.0 ps | +10.3 ps; flat +11.0 ps | +10.3 ps; flat +11.0 ps | +10.4 ps; flat +11.0 ps | yes |
+| Core budgets 40%, 45%, 50% of the period; APB and scan shift as at 1.125 GHz | shift +6,050 ps | flat shift +123.0 ps | +122.9 ps | +120.3 ps | +120.6 ps | yes |
+| Clock balance within 10 ps (flat, SS and FF) | | 6.6, 6.0 ps | 6.6, 6.0 ps | 6.6, 6.0 ps | 6.6, 6.0 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) | | +136.9 ps | +92.7 ps | +137.9 ps | +92.9 ps | yes |
+| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 25 spares, 52 nets | 0 added, 0 moved; 25 spares, 52 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 52.3%; 15,533 um2 | | | | | yes |
+| Top outline, channels, keep-out as at 1.125 GHz | | same | same | same | same | yes |
+| Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
+| SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
+| IR drop: 2.0% slice, 1.0% top | 0.29% | 0.55% (estimate) | 0.55% | 0.55% | 0.55% | yes |
+| DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
+| Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
+| Power on the workload | 26.30 mW | 141.45 mW with the slices | 141.47 mW | 141.45 mW | 141.47 mW | |
+| Cells placed, with spares | 16,526, 4 SRAMs | 9,067, 7 SRAMs | 9,091 | 9,067 | 9,091 | |
+
+Both grades pass the testbench's twelve runs on the RTL and the netlists of
+every revision, with line coverage of 99 to 100% and mutant scores of 30/30
+and 19/20 in control logic for the slice (the one survivor proven
+unobservable at the top's ports, `runs/mutants.rst`) and 30/30 and 20/20 for
+every top. The fixed revisions' `apb` run also runs the write-error rule's
+cases (`ro_write`), which fail on the RTL without the fix.
+
+### Spare cells and the fix
+
+| Level | Groups | Spare cells | Reach | Farthest logic cell (1.125 GHz, 1.25 GHz) |
 |---|---|---|---|---|
-| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +60.7 ps | setup +39.8 ps; flat +37.5 ps | setup +39.8 ps; flat +37.5 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +7.6 ps (FF) | +9.9 ps (FF); flat +10.3 ps | +9.9 ps (FF); flat +10.3 ps | yes |
-| Core budgets 40%, 45%, 50% of the period (320, 360, 400 ps); APB and scan shift as at 1.125 GHz | shift +6,079 ps | flat shift +144.0 ps | flat shift +144.0 ps | yes |
-| Clock balance within 10 ps (flat) | | 3.0 ps SS, 6.1 ps FF | 3.0 ps SS, 6.1 ps FF | yes |
-| Valid inputs keep 60 ps for the late change | | commit term +134.0 ps (flat) | commit term +98.7 ps (flat), 35.3 ps spent | yes |
-| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved; frozen check passes | yes |
-| Slice utilization 52%; die at most 15,900 um2 | 52.0%; 15,533 um2 | | | yes |
-| Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um (1.505), 10.78 um, 127,987 um2, 5.06% | same | yes |
-| The 1.125 GHz grade's pins (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | yes |
-| SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top, slices at their own 26.21 mW | 0.20% | 0.55% (estimate) | 0.55% (estimate) | yes |
-| DRC and LVS | 0 / pass | 0 / pass | 0 / pass | yes |
-| Power on the workload | 26.21 mW | 141.10 mW with the slices | 141.12 mW | |
-| Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14 cycles, 124 | 14 cycles, 124; commit delay 8.3 cycles with the bit set, 32 clear | yes |
-| Cells | 15,950 placed, 4 SRAMs | 8,551 placed, 7 SRAMs | 8,575 placed | |
+| `alpm_slice` | 14 | 266 (2.0% of the logic at placement, 1.6% of the final cells) | 40 um | 37.0 um, 35.1 um |
+| `alpm` (every revision) | 10 | 190 (2.4% and 2.3% of the logic at placement) | 150 um | 143.7 um, 138.8 um |
 
-Both grades pass the testbench's 12 runs on the RTL and the netlists, with
-line coverage of 100% and the mutant scores of `runs/mutants.rst` (slice
-30/30 and 19/20 in control, the one survivor proven unobservable at the
-top's ports; top 30/30 and 20/20), since the RTL and testbench are shared.
+`make check-spares` finds every planned group whole on every final layout
+of both grades (`runs/alpm/spares.rst`). The fix uses 29 spares at
+1.125 GHz and 25 at 1.25 GHz, where synthesis' own decode of the APB setup
+phase could be tapped. Every fixed top's mask change list names M2 to M5
+and V1 to V4 as changed, and every other layer, M1, V5, M6, V6 and M7
+among them, as unchanged (`runs/alpm/metal_fix.rst`).
 
+### Crosstalk
+
+The block is timed without crosstalk, and the router's noise cures are off
+(the integration notes, section Crosstalk). The hand-off SPEF carries the
+coupling capacitance. The top's nets that run over the slices have these
+slews at SS (`make over-slice-slew` on the base tops):
+
+| Grade | Nets over the slices | Worst slew | Slower than the router's own 71.5 ps |
+|---|---|---|---|
+| 1.125 GHz | 821 | 156.1 ps (`u_slice0/bc_line_data[84]`) | 445 |
+| 1.25 GHz | 822 | 167.5 ps (`u_slice2/bc_line_data[110]`) | 442 |
+
+The limit is the Liberty's 320 ps, which every net meets.
 
 ## Status
 
 Closed:
 
-- Release 1.1 (`4fa4780`): clean `make signoff` of both grades and
-  `signoff run --release` on all six configurations, as above.
-- Release 1.0.1 (`7f1b6af`) and 1.0 (`4420496`), the 1.125 GHz grade alone.
-- The 1.25 GHz grade is built beside the 1.125 GHz one: `GRADE` selects the
-  build folders and configurations, and the constraints take their period
-  and budgets from it (the specification, section Speed grades). The
-  release layouts timed at 800 ps failed on five classes
-  (`runs/alpm_1250/release_layouts_at_800.rst`), each closed at its cause
-  (`runs/alpm_1250/closure.rst`).
-- The slice's worst path was a 26-stage chain that the placer's slew repair
-  built on a 273-load enable; every net of 48 loads or more now gets a
-  planned tree (`runs/alpm_slice/buffering.rst`).
-- The top's event counters were ripple chains because synthesis met its own
-  estimate by 1 ps with no derate; the estimate now takes the sign-off's 5%
-  (`runs/alpm/counter.rst`).
-- The top's clock runs on a trunk of its own to the die centre and the
-  slice columns, and the balance stage removes hold buffers that no path
-  needs (`runs/alpm/clock_tree_plan.rst`).
-- The slice's IR drop rose to 1.02% because the wider outline moved the
-  SRAM clock buffers off their strap pair; a strap pair at each far row end
-  brings it to 0.26% (`runs/alpm_slice/ir_drop.rst`). The top's grid gets an
-  M7 pair over the pivot SRAMs and M6 straps over the slices
-  (`runs/alpm/ir_drop_1250.rst`).
-- SLVT is 0% on every level of both grades, by the project's own check
-  (`make check-vt`, which fails above 35%, seen failing on a slice turned
-  to SLVT).
-- Both grades have the same pins: the 1.25 GHz floorplans place every pin
-  from pin files written from the 1.125 GHz grade's floorplans
-  (`make pin-files`), and `make check-pins` compares each final layout of
-  both grades with them (seen failing on a pin moved by one track). Before,
-  292 of the slice's 312 pins and 408 of the top's 528 differed between the
-  grades (`runs/alpm_1250/pins.rst`).
-- The flow mends the ports' buffers after each setup repair: on the first
-  1.25 GHz top the repair after the tree had removed the buffer of the
-  `upd_valid` input, which the sign-off's electrical check failed
-  (`runs/alpm/port_buffers.rst`). At 1.125 GHz the mend finds nothing to do
-  and the layouts are unchanged.
+- Release 1.2 (`13cdfd1`): spare cells at both levels of both grades, the
+  late change rebuilt on the new bases, and the write-error fix in metal on
+  each revision of each grade, signed off as above.
+- Spare cells: 19-cell groups planned after global placement on a grid with
+  a stated reach, tied low, dont_touch, the flop plain and off the tree;
+  every check and choice by kind leaves them out (the specification,
+  section Spare cells). `make check-spares` checks each final layout and was
+  seen failing on the slice with one group removed.
+- Write-error fix: two RTL and testbench patch pairs in `eco/metal/`, a
+  scripted stage that rewires spares on the routed top, routes the changed
+  nets in a scratch session in which every other net is special wiring,
+  and splices them into the start's DEF. The sign-off's frozen check with
+  `base_layers` and held M6, M7 and their vias passes on all four fixed
+  tops, with no cell added.
+- Both grades place every pin from the pin files: left to the pin placer,
+  99 of the top's pins moved once the slice had spares, since the top's
+  netlist follows the slice's timing views.
+- At 1.125 GHz the top's registers now arrive at 327.8 ps (SS, mean),
+  earlier than release 1.0.1's 342.4 ps, with the slice's own tree at
+  187.9 ps of insertion.
+- `make signoff` runs its four top sign-offs two at a time and states their
+  memory (above); in release 1.1's clean runs, with four top runs side by
+  side, one was killed for memory.
+- Release 1.1 (`4fa4780`), 1.0.1 (`7f1b6af`) and 1.0 (`4420496`).
 
 Open:
 
-- At 1.125 GHz the slice's own clock tree came out 26.6 ps longer than the
-  released one (189.3 ps of insertion at SS in its views against 162.7 ps;
-  seven levels, 182 buffers), so the top's registers, which follow the
-  slices, arrive at 343.7 ps (SS, mean), no earlier than the released
-  342.4 ps (`runs/alpm_1250/closure.rst`). At 1.25 GHz the slice's tree has
-  six levels and the top's registers arrive at 327.9 ps. Why the tree
-  builder made the longer tree at 1.125 GHz was not looked into.
+- At 1.25 GHz the top's registers arrive at 345.2 ps (SS, mean), later than
+  release 1.1's 327.9 ps; the slice's tree has 191.6 ps of insertion. The
+  spares and the top's new synthesis moved the tree, and the cause was not
+  looked into. Every clock target holds.
+- The slice's hold buffers (about a fifth of its cells) stay as they were;
+  they are the next work, as area recovery.
+- Crosstalk is not analyzed: the timing has no delta delays, and the
+  router's noise cures are off. Integration gets the SPEF with coupling
+  capacitance and the slew of the nets over the slices (above).
 - The SRAMs have typical-only timing and power views, so paths through them,
   power and IR drop are estimates.
 - `make equiv-slice` compares the slice's placed netlist with its RTL; the
-  final netlists are compared by the sign-off command's own `equiv` and
-  `rtl` checks.
+  final netlists of every level are compared by the sign-off command's own
+  `equiv` and `rtl` checks. The fixed revisions have no project equivalence
+  run of their own.
+- The fixed revisions have no scan shift or reset simulation of their own.
+  The fix changes only combinational logic on the error register's D input,
+  and no chain or reset net.
 
 The RTL is frozen at commit `a624f9b` (see the specification, section RTL
-freeze). No report of the 1.25 GHz grade asked for an RTL change. The late
-change lives in `eco/` as patches against the frozen sources, which make
-applies to a copy.
+freeze). The late change and the write-error fix live in `eco/` as patches
+against the frozen sources, which make applies to a copy.
 
 ## Building and testing
 
@@ -176,30 +196,43 @@ It runs the testbench on the RTL with mutants at both levels, the slice flow
 through placement with its floorplan and equivalence checks, and the early
 constraint checks of both levels in both speed grades. Every other target
 builds the grade that `GRADE` names (1125, the default, or 1250) in folders
-of its own (`build/alpm_slice`, `build/alpm`, `build/alpm_eco`, and the same
-names with `_1250`). Other targets:
+of its own (`build/alpm_slice`, `build/alpm`, `build/alpm_eco`,
+`build/alpm_metal`, `build/alpm_eco_metal`, and the same names with `_1250`
+after `alpm`). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | test vectors, testbench, both levels of the base and the late-change revision to GDS, and the hand-off views of both revisions |
+| `make` | test vectors, testbench, both levels of the base, the late-change revision and both fixed revisions to GDS, and the hand-off views of all four |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator or in the simulator |
 | `make place-slice`, `make eco-slice`, `make gds-slice`, `make views-slice` | the slice through placement, routing and its ECO stage, GDS, abstract and timing views |
 | `make place-top`, `make balance-top`, `make eco-top`, `make gds-top` | the same for the top, with the clock balance stage after routing |
 | `make eco-sources`, `make bench-eco`, `make synth-top-hier-eco` | the late-change revision's patched sources, its testbench and its synthesis |
 | `make late-change`, `make gds-late-change` | the late change as an ECO on the base's routed top, and its GDS |
-| `make handoff`, `make handoff REVISION=eco` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and stand-alone SDC of both levels, with the pin order and the keep-out view, in `build/handoff/REVISION/` (`build/handoff_1250/REVISION/` for the 1.25 GHz grade) |
-| `make handoff-check`, `make handoff-compare` | the hand-off SDC read in a fresh timer session; the views both revisions share compared |
-| `make flat-timing-check`, `make flat-timing-check-eco`, `make view-error` | flat timing across the hierarchy of each revision, failing on negative slack or a clock balance over 10 ps; the slice views' error against it |
+| `make metal-sources`, `make bench-metal`, `make synth-top-hier-metal` | the fixed revision's patched sources, its testbench (the twelve runs and `ro_write`) and its synthesis; `REVISION=eco` for the late change with the fix |
+| `make metal-fix`, `make gds-metal`, `make mask-changes` | the write-error fix in metal on the routed top of the base (or `REVISION=eco`), its GDS, and the list of masks that differ from the start's GDS |
+| `make handoff REVISION=base\|eco\|metal\|eco_metal` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and stand-alone SDC of both levels, with the pin order and the keep-out view, and for a fixed revision its mask change list, in `build/handoff/REVISION/` (`build/handoff_1250/REVISION/` for the 1.25 GHz grade) |
+| `make handoff-check`, `make handoff-compare` | the hand-off SDC read in a fresh timer session; the views that all four revisions share compared with the base's |
+| `make flat-timing-check`, `make flat-timing-check-eco`, `make flat-timing-check-metal`, `make view-error` | flat timing across the hierarchy of each revision (`REVISION=eco` for the late change with the fix), failing on negative slack or a clock balance over 10 ps; the slice views' error against it |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets of each level |
 | `make check-vt` | the share of SLVT cells on each level's final layout, at most 35% |
+| `make check-pins` | every pin of each final layout against the pin files in `flow/pins` |
+| `make check-spares` | every planned spare group whole on each final layout, no stray spare, every logic cell within the level's reach of a group |
+| `make over-slice-slew` | the slew of the top's nets that run over the slices (for the crosstalk note) |
 | `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-top-eco`, `make reset-sim` | scan shift and four-state reset simulations |
 | `make equiv-slice`, `make equiv-top-eco` | equivalence of the slice's netlist and of the late-change top with their RTL |
 | `make faults` | every project check on its planted fault, each of which must fail |
 | `make pictures` | the layout pictures in `doc/` |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | both revisions of one grade from a clean build to GDS and hand-off views, the project's own checks, then the sign-off command on the grade's three configurations (`alpm_slice`, `alpm`, `alpm_eco`, or `alpm_slice_1250`, `alpm_1250`, `alpm_1250_eco`) |
+| `make signoff` | all four revisions of one grade from a clean build to GDS and hand-off views, the project's own checks, then the sign-off command on the grade's five configurations (`alpm_slice`, `alpm`, `alpm_eco`, `alpm_metal`, `alpm_eco_metal`, or the same with `_1250`) |
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+A top's sign-off run takes up to about 10 GB of memory. `make signoff` runs
+the four tops two at a time (`SIGNOFF_TOPS_AT_ONCE=2`), which a machine of
+48 GB takes with the project's steps beside it; three top runs at once took
+32 GB there, and four at once were killed for memory. Two `make signoff`
+runs side by side on such a machine need `SIGNOFF_TOPS_AT_ONCE=1` each. A
+run that was killed or crashed gives no verdict and fails its step.
 
 ## Required tools
 
@@ -216,7 +249,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/` |
-| `eco/` | the late-change revision: RTL and testbench patches, their make include |
+| `eco/` | the late-change revision's RTL and testbench patches, the write-error fix's two patch pairs in `eco/metal/`, their make includes |
 | `tb/`, `tests/` | testbench, generated vectors in `tests/cases/`, scan and reset simulations |
 | `model/`, `models/` | Python reference model, Murphi protocol models |
 | `constraints/` | SDC of each level and mode |
