@@ -49,6 +49,7 @@ include flow/late_change.mk
 include eco/metal.mk
 include flow/metal_fix.mk
 include tools/equiv.mk
+include tests/final_sims.mk
 
 .PHONY: all vectors ci ci-function ci-flow ci-early ci-early-1250 signoff signoff-tops signoff-function flat-timing-check check-vt check-vt-fault check-spares check-spares-fault faults lock clean
 
@@ -127,8 +128,8 @@ SIGNOFF_STEPS := \
   "$(MAKE) check-vt" \
   "$(MAKE) check-pins" \
   "$(MAKE) check-spares" \
-  "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco" \
-  "$(MAKE) reset-sim" \
+  "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco scan-sim-top-metal scan-sim-top-eco-metal" \
+  "$(MAKE) reset-sim reset-sim-final" \
   "$(MAKE) equiv-slice equiv-top-eco" \
   "$(MAKE) bench-eco" \
   "$(MAKE) bench-metal" \
