@@ -27,17 +27,22 @@ proc count_violations {label} {
 # nets are routed again. The cells that match fill_pattern are taken out first
 # and the given fillers put back at the end.
 proc repair_failing_paths {fill_pattern fillers} {
-  global build_dir
-  set block [ord::get_db_block]
   set before [cell_states $fill_pattern]
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5 -few_cells
   repair_timing -hold -hold_margin 5 -few_cells
+  route_changed_cells $before $fill_pattern $fillers eco
+}
 
-  # Cells that the repairs left alone are locked while the new and resized
-  # ones are legalized, so the routing around them stays.
+# Legalizing and routing after edits
+# before holds the cell states ahead of the edits. Cells that the edits left
+# alone are locked while the new and resized ones are legalized, so the
+# routing around them stays.
+proc route_changed_cells {before fill_pattern fillers stage} {
+  global build_dir
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,17 +84,17 @@ proc repair_failing_paths {fill_pattern fillers} {
   global_route -end_incremental
 
   set_thread_count 8
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
   set_thread_count 4
   filler_placement $fillers
   global_connect
   check_placement -verbose
 }
 
-# The final database is written only without routing violations.
-proc check_final_routing {} {
+# The stage's database is written only without routing violations.
+proc check_final_routing {{stage final}} {
   global build_dir
-  detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
+  detailed_route -check_only -output_drc $build_dir/reports/${stage}_drc.rpt
   set violations [detailed_route_num_drvs]
   puts "ECO: $violations routing violations"
   if {$violations} { exit 1 }

@@ -8,7 +8,7 @@ TOP_BUILD := build/alpm$(GRADE_SUFFIX)
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC := constraints/alpm_func.sdc
 
-.PHONY: synth-slice floorplan-slice pdn-slice gpl-slice place-slice cts-slice grt-slice route-slice eco-slice gds-slice views-slice check-floorplan check-floorplan-fault synth-top flow-force
+.PHONY: synth-slice floorplan-slice pdn-slice gpl-slice place-slice cts-slice grt-slice route-slice recover-slice eco-slice gds-slice views-slice check-floorplan check-floorplan-fault synth-top flow-force
 .DELETE_ON_ERROR:
 
 # Stages rerun when the content of their inputs changes, not their dates. Each
@@ -119,12 +119,23 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.sum
 	grep -E '^Route:' $(@D)/logs/route.log
 	cat $(@D)/reports/route_summary.rpt
 
+# Slice area and leakage recovery
+recover-slice: $(SLICE_BUILD)/recover.odb
+
+$(SLICE_BUILD)/recover.sum: $(SLICE_BUILD)/route.odb flow-force
+	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/recover.tcl)
+
+$(SLICE_BUILD)/recover.odb: $(SLICE_BUILD)/recover.sum
+	$(call run_logged,$(slice_env) $(PNR) flow/slice/recover.tcl,recover)
+	grep -E '^Recovery:' $(@D)/logs/recover.log
+	cat $(@D)/reports/recover_summary.rpt $(@D)/reports/recover_corners.rpt
+
 # Slice ECO, which gives the final database, and its GDS
 eco-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 
-$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/route.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/eco.tcl)
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/recover.odb flow-force
+	@$(call update_sum,$(SLICE_BUILD)/recover.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/eco.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/eco.tcl,eco)

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/eco.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/recover.odb
 read_corner_libraries {SS FF}
 set_dont_use $dont_use_cells
 set_wire_values

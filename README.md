@@ -204,7 +204,7 @@ after `alpm`). Other targets:
 |---|---|
 | `make` | test vectors, testbench, both levels of the base, the late-change revision and both fixed revisions to GDS, and the hand-off views of all four |
 | `make bench`, `make bench-sim` | the twelve testbench runs in Verilator or in the simulator |
-| `make place-slice`, `make eco-slice`, `make gds-slice`, `make views-slice` | the slice through placement, routing and its ECO stage, GDS, abstract and timing views |
+| `make place-slice`, `make recover-slice`, `make eco-slice`, `make gds-slice`, `make views-slice` | the slice through placement, routing, its area recovery and ECO stages, GDS, abstract and timing views |
 | `make place-top`, `make balance-top`, `make eco-top`, `make gds-top` | the same for the top, with the clock balance stage after routing |
 | `make eco-sources`, `make bench-eco`, `make synth-top-hier-eco` | the late-change revision's patched sources, its testbench and its synthesis |
 | `make late-change`, `make gds-late-change` | the late change as an ECO on the base's routed top, and its GDS |
