@@ -120,6 +120,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) handoff handoff-check REVISION=eco_metal" \
   "$(MAKE) handoff-compare" \
   "$(MAKE) flat-timing-check view-error" \
+  "$(MAKE) check-budgets" \
   "$(MAKE) flat-timing-check-eco" \
   "$(MAKE) flat-timing-check-metal" \
   "$(MAKE) flat-timing-check-metal REVISION=eco" \
@@ -176,6 +177,7 @@ faults:
 	$(MAKE) check-vt-fault
 	$(MAKE) check-pins-fault
 	$(MAKE) check-spares-fault
+	$(MAKE) check-budgets-fault
 
 # Pins of each level's final layout against the pin files, which give the
 # 1.125 GHz grade's pins: both grades must have the same pins. The fault is a

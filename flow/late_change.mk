@@ -43,7 +43,7 @@ FLAT_ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_BUILD
 flat-timing-eco: $(FLAT_ECO_REPORTS)
 
 $(ECO_BUILD)/reports/flat_%.rpt: $(ECO_BUILD)/final.odb constraints/alpm_func.sdc constraints/alpm_shift.sdc \
-    $(ECO_CROSSING_SDC) flow/flat_timing.tcl flow/boundary.tcl flow/common.tcl flow-force
+    $(ECO_CROSSING_SDC) flow/flat_timing.tcl flow/flat_design.tcl flow/boundary.tcl flow/common.tcl flow-force
 	mkdir -p $(ECO_BUILD)/logs $(@D)
 	test -s $(SLICE_BUILD)/final.v && test -s $(SLICE_BUILD)/final.spef
 	FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) FLOW_VT='$(FLOW_VT)' MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

@@ -57,7 +57,7 @@ FLAT_METAL_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(METAL_D
 flat-timing-metal: $(FLAT_METAL_REPORTS)
 
 $(METAL_DIR)/reports/flat_%.rpt: $(METAL_DIR)/final.odb constraints/alpm_func.sdc constraints/alpm_shift.sdc \
-    $(METAL_CROSSING_SDC) flow/flat_timing.tcl flow/boundary.tcl flow/common.tcl flow-force
+    $(METAL_CROSSING_SDC) flow/flat_timing.tcl flow/flat_design.tcl flow/boundary.tcl flow/common.tcl flow-force
 	mkdir -p $(METAL_DIR)/logs $(@D)
 	test -s $(SLICE_BUILD)/final.v && test -s $(SLICE_BUILD)/final.spef
 	FLOW_DIR=flow BUILD_DIR=$(METAL_DIR) FLOW_VT='$(FLOW_VT)' MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

@@ -12,7 +12,7 @@ top_env = FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
 
-.PHONY: view-error balance-top
+.PHONY: view-error balance-top port-budgets check-budgets check-budgets-fault
 .PHONY: synth-top-hier floorplan-top pdn-top place-top cts-top grt-top congestion-top route-top eco-top gds-top flat-timing \
   check-floorplan-top check-floorplan-top-fault
 
@@ -150,7 +150,7 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_BUILD)/re
 flat-timing: $(FLAT_REPORTS)
 
 $(TOP_BUILD)/reports/flat_%.rpt: $(TOP_BUILD)/$(FLAT_STAGE).odb constraints/alpm_func.sdc constraints/alpm_shift.sdc \
-    flow/flat_timing.tcl flow/common.tcl flow-force
+    flow/flat_timing.tcl flow/flat_design.tcl flow/common.tcl flow-force
 	mkdir -p $(TOP_BUILD)/logs $(@D)
 	test -s $(SLICE_BUILD)/$(FLAT_SLICE_STAGE).v && test -s $(SLICE_BUILD)/$(FLAT_SLICE_STAGE).spef
 	$(top_env) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -160,6 +160,46 @@ $(TOP_BUILD)/reports/flat_%.rpt: $(TOP_BUILD)/$(FLAT_STAGE).odb constraints/alpm
 	  $(PNR) flow/flat_timing.tcl > $(TOP_BUILD)/logs/flat_$*.log 2>&1 || \
 	  { tail -n 40 $(TOP_BUILD)/logs/flat_$*.log; echo "flat timing failed, see $(TOP_BUILD)/logs/flat_$*.log"; exit 1; }
 	sed -n '/^Flat timing/,/hold  WNS/p' $@
+
+# Hold budgets of the slice ports from flat timing at FF, both modes. The
+# routed netlists and parasitics are read as they stand, without remaking the
+# layouts, since a change of the slice's budgets would start a new slice.
+PORT_BUDGET_TABLES := $(foreach mode,func shift,$(TOP_BUILD)/reports/port_budgets_$(mode).txt)
+
+port-budgets: $(PORT_BUDGET_TABLES)
+
+$(TOP_BUILD)/reports/port_budgets_%.txt: constraints/alpm_func.sdc constraints/alpm_shift.sdc \
+    flow/top/port_budgets.tcl flow/flat_design.tcl flow/common.tcl flow-force
+	mkdir -p $(TOP_BUILD)/logs $(@D)
+	test -s $(TOP_BUILD)/$(FLAT_STAGE).v && test -s $(TOP_BUILD)/$(FLAT_STAGE).spef
+	test -s $(SLICE_BUILD)/$(FLAT_SLICE_STAGE).v && test -s $(SLICE_BUILD)/$(FLAT_SLICE_STAGE).spef
+	$(top_env) MODE=$* CORNER=FF SDC=constraints/alpm_$*.sdc CLOCK_TREE=1 \
+	  TOP_NETLIST=$(TOP_BUILD)/$(FLAT_STAGE).v TOP_SPEF=$(TOP_BUILD)/$(FLAT_STAGE).spef \
+	  SLICE_NETLIST=$(SLICE_BUILD)/$(FLAT_SLICE_STAGE).v SLICE_SPEF=$(SLICE_BUILD)/$(FLAT_SLICE_STAGE).spef \
+	  $(PNR) flow/top/port_budgets.tcl > $(TOP_BUILD)/logs/port_budgets_$*.log 2>&1 || \
+	  { tail -n 40 $(TOP_BUILD)/logs/port_budgets_$*.log; echo "port budgets failed, see $(TOP_BUILD)/logs/port_budgets_$*.log"; exit 1; }
+	sed -n '/^Slice port hold budgets/,$$p' $(TOP_BUILD)/logs/port_budgets_$*.log
+
+# The slice SDCs' minimum delays against those tables
+BUDGET_SLICE_SDC ?= constraints/alpm_slice_func.sdc
+BUDGET_SLICE_SHIFT_SDC ?= constraints/alpm_slice_shift.sdc
+
+check-budgets: $(PORT_BUDGET_TABLES)
+	tclsh flow/check_budgets.tcl func $(BUDGET_SLICE_SDC) $(TOP_BUILD)/reports/port_budgets_func.txt \
+	  shift $(BUDGET_SLICE_SHIFT_SDC) $(TOP_BUILD)/reports/port_budgets_shift.txt
+
+# A copy of the functional SDC with the line data budget of the grade raised
+# past what the top gives must fail on exactly that group.
+check-budgets-fault: $(PORT_BUDGET_TABLES)
+	mkdir -p $(TOP_BUILD)/fault
+	sed -E '/^  $(GRADE) \{/s/line_data -?[0-9]+/line_data 90/' constraints/alpm_slice_func.sdc > $(TOP_BUILD)/fault/alpm_slice_func.sdc
+	! cmp -s constraints/alpm_slice_func.sdc $(TOP_BUILD)/fault/alpm_slice_func.sdc || { echo "the fault copy is unchanged"; exit 1; }
+	if $(MAKE) --no-print-directory check-budgets BUDGET_SLICE_SDC=$(TOP_BUILD)/fault/alpm_slice_func.sdc \
+	    > $(TOP_BUILD)/fault/check_budgets.log 2>&1; then \
+	  cat $(TOP_BUILD)/fault/check_budgets.log; echo "check_budgets passed the raised budget"; exit 1; fi
+	grep -E '^FAIL' $(TOP_BUILD)/fault/check_budgets.log | head -n 3
+	! grep -E '^FAIL' $(TOP_BUILD)/fault/check_budgets.log | grep -v ' bc_line_data ' || { echo "check_budgets failed another group"; exit 1; }
+	echo "check_budgets failed the raised line data budget, as it must"
 
 # Floorplan and scan targets of the placed top, or of a later stage
 CHECK_TOP_STAGE ?= place

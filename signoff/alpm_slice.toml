@@ -27,43 +27,123 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_32x46"
 
-# Slice ports, from the budget in the specification's port budgets
+# Slice ports
+# Setup budgets from the specification's port budgets. Hold budgets, the
+# first figures, from the specification's slice port budgets: the earliest
+# arrival that the top gives each group at the fast corner in flat timing,
+# less 15 ps, counted from the mean clock arrival at the slice's registers.
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = ["rsp_*"]
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.005, 0.500]
 
 [[timing.port]]
-name = ["bc_*", "hz_tag*"]
+name = ["bc_line_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.045, 0.350]
+
+[[timing.port]]
+name = ["bc_pivot_data*"]
+modes = ["func"]
+input_ns = [0.050, 0.350]
+
+[[timing.port]]
+name = ["bc_line_addr*", "bc_line_mem*", "bc_line_we", "bc_pivot_index*", "bc_pivot_we"]
+modes = ["func"]
+input_ns = [0.065, 0.350]
+
+[[timing.port]]
+name = ["hz_tag*"]
+modes = ["func"]
+input_ns = [0.075, 0.350]
 
 [[timing.port]]
 name = ["hz_conflict"]
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [0.040, 0.550]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.070, 0.400]
 
 [[timing.port]]
-name = ["scan_*"]
-modes = ["func", "shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.035, 0.2667]
 
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.040, 0.2667]
+
+# Shift mode: every port gets 30% of the shift period; the hold budgets are
+# those of the functional mode, with scan_en's own.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.075, 3.000]
+output_ns = [0.040, 3.000]
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_ns = [-0.020, 3.000]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["shift"]
+output_ns = [-0.005, 3.000]
+
+[[timing.port]]
+name = ["bc_line_data*"]
+modes = ["shift"]
+input_ns = [0.045, 3.000]
+
+[[timing.port]]
+name = ["bc_pivot_data*"]
+modes = ["shift"]
+input_ns = [0.050, 3.000]
+
+[[timing.port]]
+name = ["bc_line_addr*", "bc_line_mem*", "bc_line_we", "bc_pivot_index*", "bc_pivot_we"]
+modes = ["shift"]
+input_ns = [0.065, 3.000]
+
+[[timing.port]]
+name = ["hz_tag*"]
+modes = ["shift"]
+input_ns = [0.075, 3.000]
+
+[[timing.port]]
+name = ["hz_conflict"]
+modes = ["shift"]
+output_ns = [0.040, 3.000]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.070, 3.000]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.035, 3.000]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.055, 3.000]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.040, 3.000]
 
 [[timing.port]]
 name = ["*"]
