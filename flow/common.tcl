@@ -72,15 +72,54 @@ proc read_corner_libraries {corners} {
 # that matches nothing can't drop a constraint unnoticed. STA-1122 is let
 # through: the fast RVT library is a later release whose XOR and XNOR arcs are
 # grouped differently, and the timer reports that when it first times such a
-# cell, which can fall inside the port budgets' read of the built tree.
-proc read_constraints {file} {
-  tee -variable messages -quiet [list read_sdc $file]
+# cell, which can fall inside the port budgets' read of the built tree. STA-1556
+# only notes that a mode has two scenes when the budgets name none.
+proc read_constraints {file {mode ""}} {
+  set command [expr {$mode eq "" ? [list read_sdc $file] : [list read_sdc -mode $mode $file]}]
+  tee -variable messages -quiet $command
   puts $messages
-  set problems [regexp -all -inline -line {^\[(?:WARNING (?!STA-1122)|ERROR).*$} $messages]
+  set problems [regexp -all -inline -line {^\[(?:WARNING (?!STA-1122|STA-1556)|ERROR).*$} $messages]
   if {[llength $problems]} {
     puts "Error: $file: [llength $problems] warnings while reading the constraints"
     exit 1
   }
+}
+
+# Hold repair with the kit's delay cells
+# HB1xp67 to HB4xp67 fall under the small cells that the flow bars for pin
+# access, but each gives two to three times the delay of a BUFx2 for its area,
+# so hold repair may use them.
+# The delay cells drive weakly, and a few that hold repair put ahead of long
+# nets read 330 to 380 ps of slew once routed, against the 320 ps limit. The
+# slews are repaired 30% inside the limit, which replaces those drivers with
+# buffers, and hold is repaired once more after that.
+proc repair_hold {margin} {
+  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  foreach pass {1 2} {
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+    repair_design -slew_margin 30
+  }
+}
+
+# Both modes for the repairs
+# Hold repair must meet the shift mode's port budgets as well as the
+# functional ones. The shift mode gets scenes of its own at the same corners,
+# made before any parasitics are read so that those reach its scenes too.
+proc define_shift_scenes {corners} {
+  set_mode func
+  set_mode shift
+  foreach library_corner $corners {
+    define_scene shift_$library_corner -mode shift -liberty [timing_library_files $library_corner]
+  }
+  set_mode func
+}
+
+proc read_mode_constraints {} {
+  read_constraints $::env(SDC) func
+  read_constraints $::env(SHIFT_SDC) shift
+  set_mode func
 }
 
 proc set_wire_values {} {

@@ -4,6 +4,7 @@ FLOW_VT ?= LVT RVT
 SLICE_BUILD := build/alpm_slice$(GRADE_SUFFIX)
 SLICE_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 SLICE_SDC := constraints/alpm_slice_func.sdc
+SLICE_SHIFT_SDC := constraints/alpm_slice_shift.sdc
 TOP_BUILD := build/alpm$(GRADE_SUFFIX)
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC := constraints/alpm_func.sdc
@@ -21,7 +22,7 @@ run_logged = mkdir -p $(@D)/logs && $(1) > $(@D)/logs/$(2).log 2>&1 || \
   { tail -n 40 $(@D)/logs/$(2).log; echo "$(2) failed, see $(@D)/logs/$(2).log"; exit 1; }
 
 slice_env = FLOW_DIR=flow BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_BUILD)/synth/netlist.v \
-  SDC=$(SLICE_SDC) FLOW_VT='$(FLOW_VT)'
+  SDC=$(SLICE_SDC) SHIFT_SDC=$(SLICE_SHIFT_SDC) FLOW_VT='$(FLOW_VT)'
 
 flow-force:
 
@@ -90,7 +91,7 @@ $(SLICE_BUILD)/place.png: $(SLICE_BUILD)/place.odb flow/picture.tcl
 cts-slice: $(SLICE_BUILD)/cts.odb
 
 $(SLICE_BUILD)/cts.sum: $(SLICE_BUILD)/place.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/place.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/slice/cts.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/place.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/scan.tcl flow/scan_order.tcl flow/slice/cts.tcl)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/cts.tcl,cts)
@@ -101,7 +102,7 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
 grt-slice: $(SLICE_BUILD)/global_route.odb
 
 $(SLICE_BUILD)/global_route.sum: $(SLICE_BUILD)/cts.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/cts.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/slice/global_route.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/cts.sum $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/common.tcl flow/reports.tcl flow/slice/global_route.tcl)
 
 $(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/global_route.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/global_route.tcl,global_route)
@@ -123,7 +124,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.sum
 recover-slice: $(SLICE_BUILD)/recover.odb
 
 $(SLICE_BUILD)/recover.sum: $(SLICE_BUILD)/route.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/recover.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/route.sum $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/recover.tcl)
 
 $(SLICE_BUILD)/recover.odb: $(SLICE_BUILD)/recover.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/recover.tcl,recover)
@@ -135,7 +136,7 @@ eco-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 
 $(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/recover.odb flow-force
-	@$(call update_sum,$(SLICE_BUILD)/recover.sum $(SLICE_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/eco.tcl)
+	@$(call update_sum,$(SLICE_BUILD)/recover.sum $(SLICE_SDC) $(SLICE_SHIFT_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/slice/eco.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.sum
 	$(call run_logged,$(slice_env) $(PNR) flow/slice/eco.tcl,eco)

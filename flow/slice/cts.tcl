@@ -1,6 +1,8 @@
 # Slice clock tree
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 read_db $build_dir/place.odb
 read_corner_libraries {SS FF}
@@ -84,15 +86,25 @@ foreach pin $sram_clock_pins {
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
+# Scan order by clock arrival
+# Each scan flop's QN drives the next SI with no cell between, so a link into
+# a register clocked later than its launch register fails hold at FF and
+# took about 470 hold buffers. The chains keep their flops and ports and are
+# stitched again leaf by leaf in falling clock arrival where that costs
+# little wire. Clock-to-QN of 38 ps less the SI hold, the uncertainty and the
+# hold margin leaves 10 ps per link, of which 8 are allowed. The late capture
+# clock is judged with the SDC's derates of 0.95 and 1.05 outside the part
+# of the tree that both registers share. A late link is priced as 30 um.
+order_scan_chains 4 8.0 [expr {1.05 / 0.95 - 1}] [$block micronsToDbu 30]
+estimate_parasitics -placement
+
 # Timing repair
-# The SRAM inputs ask for 50 ps of hold at every corner, which hold repair
-# meets with delay cells ahead of them. Hold is kept 15 ps clear, since the
-# routed slice reads 2 to 4 ps worse than this estimate and flat timing at the
-# top another 4 to 6 ps.
+# Hold is left to global routing, where the estimates are closer to the
+# routed wires. Repaired here, the SRAM inputs and the broadcast inputs took
+# buffers that routing later made unneeded.
 repair_timing -setup -setup_margin 10
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

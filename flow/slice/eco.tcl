@@ -7,12 +7,13 @@ read_db $build_dir/recover.odb
 read_corner_libraries {SS FF}
 set_dont_use $dont_use_cells
 set_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+define_shift_scenes {SS FF}
+extract_for_timing $build_dir/eco.spef
 
 # The port budgets are read after extraction, so they count from the mean
 # clock arrival of the routed tree, as at sign-off.
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_mode_constraints
 
 # Repairs
 # With nothing failing the routed database is passed on as it is.
@@ -30,7 +31,7 @@ check_final_routing
 write_stage final
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $build_dir/eco.spef
 count_violations after
 report_stage final
 write_corner_slacks $build_dir/reports/final_corners.rpt {SS FF}

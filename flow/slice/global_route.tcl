@@ -6,7 +6,8 @@ read_db $build_dir/cts.odb
 read_corner_libraries {SS FF}
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+define_shift_scenes {SS FF}
+read_mode_constraints
 set_wire_values
 
 # Global route
@@ -24,7 +25,9 @@ repair_design -slew_margin 5
 repair_timing -setup -setup_margin 10
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
-repair_timing -hold -hold_margin 15
+# Hold is kept 8 ps clear in both modes. Routing and flat timing read the
+# slice's own endpoints up to 7 ps worse than this estimate.
+repair_hold 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion.rpt

@@ -7,9 +7,10 @@ read_db $build_dir/route.odb
 read_corner_libraries {SS FF}
 set_dont_use $dont_use_cells
 set_wire_values
+define_shift_scenes {SS FF}
 extract_for_timing $build_dir/recover_route.spef
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_mode_constraints
 
 # Standard-cell area and leakage
 # The area counts every cell but macros, taps and fillers, as the sign-off's
@@ -71,9 +72,10 @@ foreach inst [$block getInsts] {
 puts "Recovery: [llength $kept] cells kept as they are"
 
 # Downsizing and threshold voltage
-# The repair stops at 25 ps of setup slack at SS. Sign-off wants 20 ps, and
+# The repair stops at 27 ps of setup slack at SS. Sign-off wants 20 ps, and
 # flat timing of the whole chip reads the slice a few ps worse than this
-# stage does, so the extra 5 ps covers that.
+# stage does. Buffers are not taken out: with buffer removal the 1.25 GHz
+# slice ended about 1 ps under the margin, and the repair was taken back whole.
 set fillers {}
 foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_[dict get $vt_suffix $vt] FILLERxp5_ASAP7_75t_[dict get $vt_suffix $vt]
@@ -81,7 +83,7 @@ foreach vt $vt_list {
 set before [cell_states {^FILLER}]
 remove_fillers
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin 25
+repair_timing -recover_power 100 -setup_margin 27 -skip_buffer_removal
 
 # Hold after the swaps
 # A changed cell on a path that now misses hold at FF or SS gets its old

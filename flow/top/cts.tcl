@@ -257,7 +257,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,7 +27,7 @@ repair_design
 repair_timing -setup -setup_margin 10
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion.rpt
