@@ -12,10 +12,10 @@ proc cell_states {fill_pattern} {
 }
 
 # Violations on the routed block
-proc count_violations {label} {
+proc count_violations {label {hold_floor 0}} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set setup [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
-  set hold [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+  set hold [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_floor]]
   set limits [regexp -all -line {\(VIOLATED\)} $electrical]
   puts "ECO: $label, $setup setup and $hold hold endpoints failing, $limits slew, load or fanout violations"
   expr {$setup + $hold + $limits}

@@ -54,15 +54,34 @@ proc nearest_row_point {x y} {
 }
 
 set root_buffer [[lindex [$clock_net getITerms] 0] getInst]
-set trunk [[$root_buffer findITerm Y] getNet]
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+# The SRAM buffers hang on a feed buffer of their own beside the root buffer,
+# on the clock port's net. Straight on the root buffer's net, the wire up to
+# the north edge loaded it with about 24 fF and put every register some 28 ps
+# later at SS.
+set feed [odb::dbInst_create $block $sram_buffer_master sram_clock_feed_buffer]
+set feed_net [odb::dbNet_create $block sram_clock_feed]
+$feed_net setSigType CLOCK
+[$feed findITerm A] connect $clock_net
+[$feed findITerm Y] connect $feed_net
+$feed setLocation {*}[$root_buffer getLocation]
+$feed setPlacementStatus PLACED
+
+# A repeater halfway up splits the wire to the north edge, which left a
+# 167 ps slew at the SRAM buffers.
+set repeater [odb::dbInst_create $block $sram_buffer_master sram_clock_repeater]
+set repeater_net [odb::dbNet_create $block sram_clock_repeated]
+$repeater_net setSigType CLOCK
+[$repeater findITerm A] connect $feed_net
+[$repeater findITerm Y] connect $repeater_net
 foreach pin $sram_clock_pins {
   set sram [$pin getInst]
   set name [$sram getName]_clock
   set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm A] connect $repeater_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
   lassign [$pin getAvgXY] ok pin_x pin_y
@@ -70,6 +89,11 @@ foreach pin $sram_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+lassign [$feed getLocation] feed_x feed_y
+lassign [$buffer getLocation] sram_x sram_y
+lassign [nearest_row_point [expr {($feed_x + $sram_x) / 2}] [expr {($feed_y + $sram_y) / 2}]] x y
+$repeater setLocation $x $y
+$repeater setPlacementStatus PLACED
 global_connect
 detailed_placement
 

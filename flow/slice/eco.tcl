@@ -16,8 +16,11 @@ set ::clock_tree_built 1
 read_mode_constraints
 
 # Repairs
-# With nothing failing the routed database is passed on as it is.
-set failing [count_violations before]
+# With nothing failing the routed database is passed on as it is. Hold counts
+# as failing under 3 ps, since routing reads SRAM inputs up to 8 ps worse than
+# the global route estimate that hold repair worked on, and flat timing reads
+# the slice's own endpoints up to 1 ps worse again.
+set failing [count_violations before 3]
 if {$failing} {
   set fillers {}
   foreach vt $vt_list {
