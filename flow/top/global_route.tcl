@@ -19,6 +19,51 @@ set_wire_values
 file mkdir $build_dir/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# APB block below M6
+# A metal-only revision must leave M6 and M7 as they are, so it can take no
+# new load on a net with any wire there. The write-error fix reads the APB
+# registers and ports, and rebuilt tops put short nets there on M6 and M7: a
+# jog between M5 tracks on the QN net of u_apb.request_write, and a copy of
+# apb_penable, though their global routes stayed on M5 and below. M6 and M7
+# are therefore blocked around the APB block and its ports, between the slice
+# columns with 10 um left free beside the slices for the nets that climb there.
+set block [ord::get_db_block]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(apb|reset)\.} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+foreach bterm [$block getBTerms] {
+  if {![string match apb_* [$bterm getName]]} continue
+  lassign [$bterm getFirstPinLocation] ok x y
+  lappend xs $x
+  lappend ys $y
+}
+set reach [$block micronsToDbu 10]
+set die [$block getDieArea]
+set region [list [expr {max([tcl::mathfunc::min {*}$xs] - $reach, [$die xMin])}] \
+                 [expr {max([tcl::mathfunc::min {*}$ys] - $reach, [$die yMin])}] \
+                 [expr {min([tcl::mathfunc::max {*}$xs] + $reach, [$die xMax])}] \
+                 [expr {min([tcl::mathfunc::max {*}$ys] + $reach, [$die yMax])}]]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "alpm_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    lset region 0 [expr {max([lindex $region 0], [$box xMax] + $reach)}]
+  } else {
+    lset region 2 [expr {min([lindex $region 2], [$box xMin] - $reach)}]
+  }
+}
+foreach layer {M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$region
+}
+puts [format "Global route: M6 and M7 blocked over the APB block, %.1f %.1f %.1f %.1f um" \
+  {*}[lmap value $region { $block dbuToMicrons $value }]]
 global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 
 # Repair on routed estimates
