@@ -21,12 +21,22 @@ $(METAL_DIR)/final.sum: flow-force
 	@$(call update_sum,$(METAL_START)/final.odb $(METAL_START)/final.spef $(METAL_SDC) $(SLICE_LEF) $(SLICE_LIB) \
 	  $(SLICE_FAST_LIB) $(METAL_SCRIPTS) flow/spares.tcl)
 
+# A spare whose pins the router can't reach is left out, and the fix is made
+# again, three times at most.
 $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
-	rm -rf $(METAL_DIR)/work $(METAL_DIR)/final.def
-	$(call run_logged,$(metal_env) $(PNR) flow/top/metal_fix.tcl,metal_fix)
-	grep -E '^Metal fix:' $(@D)/logs/metal_fix.log
-	$(call run_logged,$(metal_env) $(PNR) flow/top/metal_route.tcl,metal_route)
-	grep -E '^Metal route:' $(@D)/logs/metal_route.log
+	rm -rf $(METAL_DIR)/work $(METAL_DIR)/final.def $(METAL_DIR)/unreachable_spares.txt
+	mkdir -p $(@D)/logs
+	for attempt in 1 2 3; do \
+	  rm -rf $(@D)/work; \
+	  $(metal_env) $(PNR) flow/top/metal_fix.tcl > $(@D)/logs/metal_fix.log 2>&1 || \
+	    { tail -n 40 $(@D)/logs/metal_fix.log; echo "metal_fix failed, see $(@D)/logs/metal_fix.log"; exit 1; }; \
+	  grep -E '^Metal fix:' $(@D)/logs/metal_fix.log; \
+	  if $(metal_env) $(PNR) flow/top/metal_route.tcl > $(@D)/logs/metal_route.log 2>&1; then \
+	    grep -E '^Metal route:' $(@D)/logs/metal_route.log; break; fi; \
+	  grep -E '^Metal route:' $(@D)/logs/metal_route.log; \
+	  if [ $$attempt -eq 3 ] || ! grep -q 'spares left out next time: .' $(@D)/logs/metal_route.log; then \
+	    tail -n 40 $(@D)/logs/metal_route.log; echo "metal_route failed, see $(@D)/logs/metal_route.log"; exit 1; fi; \
+	done
 	$(PYTHON) flow/splice_def.py $(@D)/work/edited.def $(@D)/work/routed.def $(@D)/work/changed_nets.txt $(@D)/final.def
 	$(call run_logged,$(metal_env) $(PNR) flow/top/metal_final.tcl,metal_final)
 	grep -E '^Metal fix:' $(@D)/logs/metal_final.log

@@ -76,6 +76,7 @@ proc held_net {net} {
 # A spare is free while every input hangs on its group's tie net and its
 # output is open.
 proc spare_free {inst} {
+  if {[$inst getName] in $::unreachable} { return 0 }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -89,8 +90,20 @@ proc spare_free {inst} {
   return 1
 }
 
-# Either drive strength of a kind serves.
-set kinds {nor2 nor2|nor2s nand2 nand2|nand2s inv inv|inv2 inv2 inv2 buf buf xor2 xor2 aoi21 aoi21 oai21 oai21 ao22 ao22}
+# Spares whose pins an earlier attempt's router could not reach
+set unreachable {}
+if {[file exists $build_dir/unreachable_spares.txt]} {
+  set unreachable [split [string trim [read_text $build_dir/unreachable_spares.txt]]]
+  note "left out as unreachable: $unreachable"
+}
+
+# Either drive strength of a kind serves, the first one named before the
+# other within a group. A group keeps its INVx2 for the net that leaves it:
+# on a rebuilt 1.125 GHz top the select inverter otherwise took the port
+# group's only INVx2, and the net to the register side came from a group
+# 160 um away (512 ps of slew). NOR2x1 and NAND2x1 go before the xp33 and
+# xp5 cells, whose close pins left the router end-of-line misses on M2.
+set kinds {nor2 nor2s|nor2 nand2 nand2s|nand2 inv inv|inv2 inv2 inv2 buf buf xor2 xor2 aoi21 aoi21 oai21 oai21 ao22 ao22}
 set used {}
 set changed_nets {}
 proc take_spare {kind} {
@@ -98,8 +111,9 @@ proc take_spare {kind} {
   lassign $::anchor error_x error_y
   set best {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^spare_g\\d+_([dict get $::kinds $kind])_\\d+\$" [$inst getName]] || $inst in $used || ![spare_free $inst]} continue
-    set gap [distance $inst $error_x $error_y]
+    if {![regexp "^spare_g\\d+_([dict get $::kinds $kind])_\\d+\$" [$inst getName] -> strength] || $inst in $used || ![spare_free $inst]} continue
+    set rank [lsearch -exact [split [dict get $::kinds $kind] |] $strength]
+    set gap [expr {[distance $inst $error_x $error_y] + $rank * [[ord::get_db_block] micronsToDbu 5]}]
     if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $inst] }
   }
   if {![llength $best]} { error "no free spare $kind left" }
@@ -188,9 +202,12 @@ proc signal_copy {root with_root} {
 }
 
 # APB setup phase
-# Synthesis decodes psel & ~penable beside the ports as a NOR2 of a copy of
-# penable and an inverted copy of psel. That net is taken where it has no
-# held wiring, since the ports' own copies may have.
+# Synthesis decodes psel & ~penable as a NOR2 of a copy of penable and an
+# inverted copy of psel, mostly beside the ports. That net is taken where it
+# has no held wiring, since the ports' own copies may have, and where the
+# NOR2 stands within 40 um of the anchor: on a rebuilt 1.25 GHz top it stood
+# by the APB block, 150 um from the ports, and the wire up to the port group
+# took its slew to 337 ps.
 proc copies {port} {
   set found {}
   set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
@@ -219,7 +236,8 @@ proc apb_setup_net {} {
       set other [[$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]] getNet]
       if {$other eq "NULL" || ![dict exists $select [$other getName]] || ![dict get $select [$other getName]]} continue
       set output [[$inst findITerm Y] getNet]
-      if {![held_net $output]} { return $output }
+      lassign $::anchor anchor_x anchor_y
+      if {![held_net $output] && [distance $inst $anchor_x $anchor_y] <= [$block micronsToDbu 40]} { return $output }
     }
   }
   return ""

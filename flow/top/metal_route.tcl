@@ -55,7 +55,44 @@ global_route -guide_file $work/route.guide -verbose
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Metal route: $violations violations"
-if {$violations} { exit 1 }
+
+# Unreachable spares
+# The router can fail to reach both pins of a small spare among close
+# neighbours (a NOR2xp33 on a rebuilt 1.125 GHz top left three end-of-line
+# misses on M2). The spares under each violation that hold one of its nets
+# are written out, and the fix is made again without them.
+if {$violations} {
+  set unreachable {}
+  set nets {}
+  foreach line [split [read_text $work/route_drc.rpt] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+      set nets [lmap {match name} $nets { set name }]
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line -> x y]} continue
+    set x [$block micronsToDbu $x]
+    set y [$block micronsToDbu $y]
+    set reach [$block micronsToDbu 0.5]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        if {[is_spare $inst] && $x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach &&
+            $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+          lappend unreachable [$inst getName]
+        }
+      }
+    }
+  }
+  set unreachable [lsort -unique $unreachable]
+  set channel [open $build_dir/unreachable_spares.txt a]
+  foreach name $unreachable { puts $channel $name }
+  close $channel
+  puts "Metal route: spares left out next time: $unreachable"
+  exit 1
+}
 
 # Layers of the new wiring
 set high {}
