@@ -46,6 +46,7 @@ include tb/bench.mk
 -include models/models.mk
 include eco/eco.mk
 include flow/late_change.mk
+include flow/breakdown.mk
 include eco/metal.mk
 include flow/metal_fix.mk
 include tools/equiv.mk
