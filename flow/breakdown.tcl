@@ -34,7 +34,7 @@ set name_rules {
   {^scan_en_}                                                 {scan_en tree}
   {^hold\d+$}                                                 {hold buffers}
   {^(rebuffer|split|load_slew|wire|max_cap|max_length|fanout|remap|gate_clone|clone)\d+$} {repair}
-  {_clock_buffer$}                                            {clock tree}
+  {_clock_buffer$|^sram_clock_(feed_buffer|repeater)$}       {clock tree}
   {^clkbuf_|^clkload|^delaybuf|^clk_|_clock_delay_\d+$}       {clock tree}
   {_gate$|idle_commit}                                        {late change}
 }
