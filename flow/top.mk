@@ -245,3 +245,38 @@ view-error: $(BOUNDARY_REPORTS) $(TOP_BUILD)/reports/flat_func_SS.rpt $(TOP_BUIL
 	      if (n != 10) { print "view error: " n " of 10 groups"; exit 1 } }' \
 	    $(TOP_BUILD)/reports/boundary_$$corner.rpt $(TOP_BUILD)/reports/flat_func_$$corner.rpt | sort -k2 || exit 1; \
 	done | tee $(TOP_BUILD)/reports/view_error.rpt
+
+# Hold spreads: each endpoint's FF hold slack as the clock tree and global route
+# stages time it, on the routed and extracted layout, and flat, for the slice
+# and the top (with the slices by their views), in both modes
+SPREADS_DIR ?= $(TOP_BUILD)/spreads
+SPREAD_FILES := $(foreach mode,func shift,$(foreach session,estimate routed,\
+  $(SPREADS_DIR)/slice_$(mode)_$(session).tsv $(SPREADS_DIR)/top_$(mode)_$(session).tsv) $(SPREADS_DIR)/flat_$(mode).tsv) \
+  $(SPREADS_DIR)/slice_func_tree.tsv $(SPREADS_DIR)/top_func_tree.tsv $(SPREADS_DIR)/top_func_route.tsv
+
+spread_env = FLOW_DIR=flow BUILD_DIR=$(SPREADS_DIR) FLOW_VT='$(FLOW_VT)'
+spread_run = $(1) $(PNR) flow/hold_spreads.tcl > $(@:.tsv=.log) 2>&1 || \
+  { tail -n 30 $(@:.tsv=.log); echo "hold spreads failed, see $(@:.tsv=.log)"; exit 1; }
+
+.PHONY: hold-spreads
+hold-spreads: $(SPREADS_DIR)/hold_spreads.rpt
+
+$(SPREADS_DIR)/slice_%.tsv: flow/hold_spreads.tcl flow/common.tcl
+	mkdir -p $(@D)
+	$(call spread_run,$(spread_env) SDC=constraints/alpm_slice_$(word 1,$(subst _, ,$*)).sdc \
+	  SESSION=$(word 2,$(subst _, ,$*)) LEVEL_DIR=$(SLICE_BUILD) OUTPUT=$@)
+
+$(SPREADS_DIR)/top_%.tsv: flow/hold_spreads.tcl flow/common.tcl
+	mkdir -p $(@D)
+	$(call spread_run,$(spread_env) SDC=constraints/alpm_$(word 1,$(subst _, ,$*)).sdc \
+	  SESSION=$(word 2,$(subst _, ,$*)) LEVEL_DIR=$(TOP_BUILD) OUTPUT=$@ \
+	  SLICE_LIB=$(if $(filter tree,$(word 2,$(subst _, ,$*))),$(TOP_BUILD)/cts_views/alpm_slice.lib,$(SLICE_LIB)) \
+	  SLICE_FAST_LIB=$(if $(filter tree,$(word 2,$(subst _, ,$*))),$(TOP_BUILD)/cts_views/alpm_slice_fast.lib,$(SLICE_FAST_LIB)))
+
+$(SPREADS_DIR)/flat_%.tsv: $(SPREADS_DIR)/slice_%_routed.tsv flow/hold_spreads.tcl flow/common.tcl
+	$(call spread_run,$(spread_env) SDC=constraints/alpm_$*.sdc SESSION=flat LEVEL_DIR=$(TOP_BUILD) OUTPUT=$@ \
+	  SLICE_PORTS=$< TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	  SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SLICE_BUILD)/final.spef)
+
+$(SPREADS_DIR)/hold_spreads.rpt: $(SPREAD_FILES) flow/hold_spreads.py
+	$(PYTHON) flow/hold_spreads.py $(SPREADS_DIR) | tee $@
