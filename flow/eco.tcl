@@ -12,9 +12,9 @@ proc cell_states {fill_pattern} {
 }
 
 # Violations on the routed block
-proc count_violations {label {hold_floor 0}} {
+proc count_violations {label {hold_floor 0} {setup_floor 0}} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set setup [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+  set setup [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_floor]]
   set hold [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_floor]]
   set limits [regexp -all -line {\(VIOLATED\)} $electrical]
   puts "ECO: $label, $setup setup and $hold hold endpoints failing, $limits slew, load or fanout violations"
@@ -26,12 +26,12 @@ proc count_violations {label {hold_floor 0}} {
 # removed the repair would otherwise resize the whole design), and only their
 # nets are routed again. The cells that match fill_pattern are taken out first
 # and the given fillers put back at the end.
-proc repair_failing_paths {fill_pattern fillers} {
+proc repair_failing_paths {fill_pattern fillers {setup_margin 5}} {
   set before [cell_states $fill_pattern]
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5 -few_cells
+  repair_timing -setup -setup_margin $setup_margin -few_cells
   repair_timing -hold -hold_margin 5 -few_cells
   route_changed_cells $before $fill_pattern $fillers eco
 }

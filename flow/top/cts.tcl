@@ -254,7 +254,10 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing -setup -setup_margin 10
+# Setup is repaired to 25 ps, so that the top keeps the 20 ps that it must
+# have at SS in flat timing too. With 10 ps, the clock-gate enable from
+# upd_valid ended at 19 ps on a rebuilt 1.25 GHz top.
+repair_timing -setup -setup_margin 25
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
 repair_hold 10

@@ -20,8 +20,11 @@ read_constraints $::env(SDC)
 read_spef $build_dir/balance.spef
 
 # Repairs
-# With nothing failing the routed database is passed on as it is.
-set failing [count_violations before]
+# With nothing failing the routed database is passed on as it is. Setup
+# counts as failing under 20 ps at SS, which the top must keep, and such paths
+# are repaired to 25 ps: on a rebuilt 1.25 GHz top, the routed wires took the
+# input paths from upd_valid to 11 ps, against 25 ps at global route.
+set failing [count_violations before 0 20]
 if {$failing} {
   set fillers {}
   foreach vt $vt_list {
@@ -30,7 +33,7 @@ if {$failing} {
       lappend fillers ${cell}_ASAP7_75t_$suffix
     }
   }
-  repair_failing_paths {^(FILLER|DECAP)} $fillers
+  repair_failing_paths {^(FILLER|DECAP)} $fillers 25
 }
 
 # Final database

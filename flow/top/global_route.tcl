@@ -69,7 +69,7 @@ global_route -congestion_report_file $build_dir/reports/global_route_congestion.
 # Repair on routed estimates
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 # A port that the setup repair left without its buffer gets one again.
 mend_port_buffers BUFx4_ASAP7_75t_R
 repair_hold 10
