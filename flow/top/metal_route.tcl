@@ -52,17 +52,27 @@ puts "Metal route: $held nets held as special wiring, [dict size $changed] to ro
 set_thread_count 8
 set_routing_layers -signal M2-M5
 global_route -guide_file $work/route.guide -verbose
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "Metal route: $violations violations"
+set shut_in {}
+set route_log ""
+if {[catch {tee -variable route_log [list detailed_route -output_drc $work/route_drc.rpt -verbose 1]} message]} {
+  if {![regexp {No access point for ([^/ ]+)/} $route_log -> shut_in]} { error $message }
+  set violations 1
+  puts "Metal route: no access point on $shut_in"
+} else {
+  set violations [detailed_route_num_drvs]
+  puts "Metal route: $violations violations"
+}
 
 # Unreachable spares
 # The router can fail to reach both pins of a small spare among close
 # neighbours (a NOR2xp33 on a rebuilt 1.125 GHz top left three end-of-line
-# misses on M2). The spares under each violation that hold one of its nets
-# are written out, and the fix is made again without them.
+# misses on M2), or find no access point on a pin at all. The spares under
+# each violation that hold one of its nets, or the one shut in, are written
+# out, and the fix is made again without them.
 if {$violations} {
   set unreachable {}
+  if {$shut_in ne "" && [is_spare [$block findInst $shut_in]]} { lappend unreachable $shut_in }
+  if {![file exists $work/route_drc.rpt]} { write_text $work/route_drc.rpt "" }
   set nets {}
   foreach line [split [read_text $work/route_drc.rpt] "\n"] {
     if {[regexp {srcs:(.*)} $line -> sources]} {
