@@ -137,7 +137,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) bench-metal" \
   "$(MAKE) bench-metal REVISION=eco" \
   "$(MAKE) faults" \
-  "signoff run $(SLICE_CONFIG) -j 8" \
+  "signoff run $(SLICE_CONFIG) -j 8 $(SIGNOFF_FLAGS)" \
   "$(MAKE) signoff-tops"
 
 # The four tops are signed off after the slice's own run, which their
@@ -150,6 +150,9 @@ SIGNOFF_STEPS := \
 # ended.
 SIGNOFF_TOP_CONFIGS := $(TOP_CONFIG) $(ECO_CONFIG) $(METAL_CONFIG) $(ECO_METAL_CONFIG)
 SIGNOFF_TOPS_AT_ONCE ?= 2
+# SIGNOFF_FLAGS=--release applies the release bars to all five runs, so that
+# one clean make signoff of a release commit also gives its release verdicts.
+SIGNOFF_FLAGS ?=
 
 signoff-tops:
 	@mkdir -p $(BUILD)/signoff/logs
@@ -158,7 +161,7 @@ signoff-tops:
 	  batch=""; pids=""; \
 	  for i in $$(seq $(SIGNOFF_TOPS_AT_ONCE)); do \
 	    [ $$# -gt 0 ] || break; batch="$$batch $$1"; \
-	    signoff run $$1 -j 6 > $(BUILD)/signoff/logs/$$(basename $$1 .toml).log 2>&1 & pids="$$pids $$!"; shift; \
+	    signoff run $$1 -j 6 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/logs/$$(basename $$1 .toml).log 2>&1 & pids="$$pids $$!"; shift; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
 	  for config in $$batch; do \
