@@ -20,11 +20,14 @@ read_constraints $::env(SDC)
 read_spef $build_dir/balance.spef
 
 # Repairs
-# With nothing failing the routed database is passed on as it is. Setup
-# counts as failing under 20 ps at SS, which the top must keep, and such paths
-# are repaired to 25 ps: on a rebuilt 1.25 GHz top, the routed wires took the
-# input paths from upd_valid to 11 ps, against 25 ps at global route.
-set failing [count_violations before 0 20]
+# With nothing failing the routed database is passed on as it is. The top
+# must keep 20 ps of setup at SS at sign-off, which reads about 4 ps less
+# than this stage: a rebuilt 1.25 GHz top repaired here to 25 ps came out at
+# +23.1 ps here and +19.1 ps at sign-off. So setup counts as failing under
+# 25 ps, and such paths are repaired to 30 ps. On a rebuilt 1.25 GHz top, the
+# routed wires had taken the input paths from upd_valid to 11 ps, against
+# 25 ps at global route.
+set failing [count_violations before 0 25]
 if {$failing} {
   set fillers {}
   foreach vt $vt_list {
@@ -33,7 +36,7 @@ if {$failing} {
       lappend fillers ${cell}_ASAP7_75t_$suffix
     }
   }
-  repair_failing_paths {^(FILLER|DECAP)} $fillers 25
+  repair_failing_paths {^(FILLER|DECAP)} $fillers 30
 }
 
 # Final database
