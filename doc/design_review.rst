@@ -6,9 +6,12 @@ and again after the reset and power-grid changes (rows DR2-1 to DR2-3). The
 plan for release 1.2, spare cells on both levels and a metal-only fix that
 ends writes to read-only registers with an error, was reviewed against the
 flow's scripts, the late change and the sign-off's rules for a frozen
-design (rows MR-1 to MR-5). Each row gives a case that failed in the design
-as it then stood, the fix now in *Dalaba-ALPM specification* and the test
-or run that covers it.
+design (rows MR-1 to MR-5). The plan for release 1.3, area recovery on the
+slice's hold buffers and the clock trees, was reviewed against the flow,
+the two revisions that change the routed top and the slice's constraints
+(rows AR-1 to AR-5). Each row gives a case that failed in the design as it
+then stood, the fix now in *Dalaba-ALPM specification* and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +220,56 @@ or run that covers it.
      - The frozen check's clock tree and ``cells_added`` = 0 on the four
        fixed tops
      - closed: the frozen check passes its clock-tree item on all four fixed tops, with ``cells_added`` = 0
+   * - AR-1
+     - Recovery spends the revisions' slack. Downsizing the top to a +20 ps
+       floor leaves the late change's commit term (44 ps of it at 1.25 GHz)
+       and the fix's APB paths (56 ps at 1.125 GHz) without slack, and a
+       metal-only revision cannot resize a cell to win it back.
+     - serious
+     - The recovery stage runs on the slice only, and stops at 27 ps of
+       setup at SS so that flat timing keeps 20 ps.
+     - The late change's commit term, and the fixed revisions' sign-off and
+       flat timing at both grades
+     - closed at 1.125 GHz and open at 1.25 GHz: the recovery stage runs on the slice only; flat setup at SS is +38.2 ps (1.125 GHz) and +23.5 ps (1.25 GHz) on every revision, and the commit term keeps 142.2 and 70.5 ps on the late change; the fixed 1.25 GHz tops have no sign-off run at this commit
+   * - AR-2
+     - The slice's shift SDC sets a minimum delay of 0 on every input, and
+       the hold repair read only the functional SDC. A budget that lets the
+       repair drop a port's hold buffer leaves, for example,
+       ``bc_pivot_data[33]`` at about -17 ps in shift at 1.25 GHz.
+     - serious
+     - The hold budgets stand in both modes' SDCs, and the slice's repairs
+       (global route, recovery, ECO) time the shift mode in scenes of its
+       own.
+     - The slice's sign-off hold in shift, and flat shift timing at FF
+     - closed: the slice's sign-off hold is +8.8 ps (1.125 GHz, shift at FF the worst) and +13.2 ps (1.25 GHz), and flat shift hold at FF is +12.2 and +11.9 ps on every revision
+   * - AR-3
+     - A smaller slice would move the top's pins. The top's die height
+       follows the slice's, so a shrunk slice moves the keep-out and all 528
+       top pins, and ``make check-pins`` would compare against files written
+       from the same new floorplan.
+     - moderate
+     - Only the slice's outline and pin file may change, and only below 51%
+       routed utilization. The top's die, keep-out and pin file stay.
+     - ``make check-pins`` against release 1.2's pin files
+     - closed: the routed slice has 51.4% and 51.3%, so neither outline nor pins changed, and ``make check-pins`` finds 312 of 312 and 528 of 528 pins on every level of both grades
+   * - AR-4
+     - Scan inputs fed from earlier clocks make hold worse. Hold slack falls
+       ps for ps as the launch clock comes earlier, so a scan input must
+       come from a register clocked no earlier than the one that captures it.
+     - moderate
+     - The slice's chains are stitched again after the tree, leaf by leaf in
+       falling clock arrival where the wire allows.
+     - The slice's and the top's shift hold at FF, and the scan class of
+       ``make breakdown``
+     - open in part: the slice's scan-class hold buffers fell from 522 to 15 and from 642 to 47; the top's, whose chains are not stitched again, rose from 78 to 115 and from 53 to 72
+   * - AR-5
+     - Hold buffers move to the top. The top's tree stage repairs hold
+       against the slices' views with a 10 ps margin, so a port group left
+       too thin by its budget is buffered at the top instead.
+     - moderate
+     - The target counts the chip's hold buffers, and each budget leaves
+       15 ps under what flat timing gives (*Dalaba-ALPM specification*,
+       section "Hold budgets").
+     - The top's hold buffers by kind in ``make breakdown``, before and
+       after, and ``make check-budgets``
+     - closed: the top's hold buffers are 546 (511 in release 1.2) and 377 (585), counted in the chip's totals of 42% and 37% of release 1.2's; ``make check-budgets`` leaves 5.5 to 38.9 ps (1.125 GHz) and 8.9 to 46.7 ps (1.25 GHz) in both modes

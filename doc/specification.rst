@@ -666,8 +666,13 @@ Clock tree, clock gates and scan
 four slice clock pins and the top's sinks. The top's registers are balanced
 against the slice's internal insertion delay, so that a path from a top
 register into a slice register sees little skew. Flat timing across the
-hierarchy checks this. The SRAM clock pins hang on the register tree, not on
-a separate macro tree. ``apb_pclk`` has a tree of its own.
+hierarchy checks this. The tree builder would put the slice's SRAMs on a
+macro branch of their own, so their clock pins are taken off the net while
+the tree is built. Each SRAM then gets a BUFx16f in the row nearest its pin,
+and the four hang on a feed buffer beside the tree's root, on the clock
+port's net, over a repeater halfway to the north edge. On the root buffer's
+own net that wire put every register of the slice about 20 ps later.
+``apb_pclk`` has a tree of its own.
 
 Clock gates are ICG cells behind a wrapper, with the test enable tied to
 ``scan_en`` and the functional enable ORed with the domain's reset.
@@ -726,6 +731,33 @@ at most, a buffer for the true pins and an inverter for the complemented ones
 of each group, the levels above take 16, and the first buffer stands at the
 driver. Left to the repair, such a net was buffered as a chain of up to 26
 stages.
+
+Hold repair and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement. Once the slice's
+tree is built they are stitched again, leaf by leaf, so that each scan input
+comes from a register whose clock arrives no earlier than its own wherever
+that costs little wire. A chain keeps its flip-flops, its length and its
+ports. A flip-flop's QN drives the next scan input with no cell between, and
+a link into a register clocked later than its source fails hold at FF.
+
+Hold is repaired once, at global route, where the estimates are closer to
+the routed wires than after the tree, and in both modes. The slice aims at
+8 ps beyond its 8 ps uncertainty, which covers what routing and flat timing
+take from its own endpoints (at most 12 ps on a few scan inputs, under 5 ps
+on 99% of them). The ECO stage after routing repairs any endpoint left under
+3 ps. The top keeps 10 ps. Both levels may use the kit's delay cells HB1xp67
+to HB4xp67 for hold, which give two to three times the delay of a BUFx2 for
+their area. They drive weakly, so the slews are repaired 30% inside their
+limit after each hold pass.
+
+After detailed routing, the slice's recovery stage downsizes cells and moves
+LVT cells to RVT wherever setup at SS keeps 27 ps, which leaves the 20 ps
+floor with room for flat timing. Port buffers, the clock and ``scan_en``
+trees, the planned fan-out trees and the spares are left as they are. The
+top's cells are not recovered, since the late change and the write-error fix
+use the top's slack.
 
 Spare cells
 -----------
@@ -953,6 +985,91 @@ gets 450 ps and the slice keeps 350 ps for its register at the pin.
      - 3 ns in ``shift``
      - As at the top. Held at 0 by case analysis in ``func``.
 
+Hold budgets
+~~~~~~~~~~~~
+
+Most slice inputs are driven, and most outputs captured, by the top's own
+registers, so the slice does not need to hold every port path from the mean
+clock arrival itself. Each port group's minimum delay is the earliest arrival
+that the top gives the group at FF in flat timing, counted from the mean clock
+arrival at the slice's registers as the setup budgets are, less 15 ps and
+rounded down to 5 ps. An output's figure is the largest minimum output delay
+that the top's capturing registers allow. The same figures stand in both
+modes, since the top's drivers and clock tree are the same in shift, and the
+slice's hold repair sees both modes. They were derived from release 1.2's
+layouts by ``make port-budgets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - 1.125 GHz
+     - 1.25 GHz
+     - Driven or captured by
+   * - ``req_*``
+     - in
+     - -20 ps
+     - -20 ps
+     - The top's ports, one buffer away. Their budget counts from the top's
+       clock, which arrives a few ps before the slice's, so the slice sees
+       the requests change 2 to 3 ps before its own clock.
+   * - ``rsp_*``
+     - out
+     - -5 ps
+     - 0 ps
+     - The top's result registers, over the slot decision
+   * - ``bc_line_data*``
+     - in
+     - 45 ps
+     - 45 ps
+     - The broadcast registers at the centre
+   * - ``bc_pivot_data*``
+     - in
+     - 50 ps
+     - 60 ps
+     - The broadcast registers at the centre
+   * - ``bc_line_addr*``, ``bc_line_mem*``, ``bc_line_we``,
+       ``bc_pivot_index*``, ``bc_pivot_we``
+     - in
+     - 65 ps
+     - 60 ps
+     - The broadcast registers at the centre
+   * - ``hz_tag*``
+     - in
+     - 75 ps
+     - 70 ps
+     - The interlock's tag registers
+   * - ``hz_conflict``
+     - out
+     - 40 ps
+     - 50 ps
+     - The conflict register in the slot decision
+   * - ``rst_n``
+     - in
+     - 70 ps
+     - 45 ps
+     - The top's reset stage
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 35 ps, 40 ps
+     - 25 ps, 40 ps
+     - The chain's neighbours at the top
+   * - ``scan_en``
+     - in
+     - 55 ps in ``shift``
+     - 55 ps in ``shift``
+     - The top's ``scan_en`` tree
+
+The slice repairs hold to 8 ps beyond its 8 ps uncertainty, so in flat timing
+each port path should keep about 15 + 8 = 23 ps at FF. The top's tree stage
+repairs its own paths to 10 ps against the slices' views, which read the
+slice pins 3 ps pessimistic against flat timing, so a slice pin that keeps
+about 13 ps or more in flat timing takes no buffer at the top. ``make
+check-budgets`` fails when any port's minimum delay exceeds what flat timing
+gives it in either mode, and ``make check-budgets-fault`` shows it failing on
+a raised line-data budget. Both run in ``make signoff``.
+
 Size
 ----
 
@@ -1076,6 +1193,16 @@ in which every other net is a special net, so that the router cannot move
 any wire already there, the grid and the clock trunk on M6 and M7 included.
 The new wires use layers up to M5 only, and the stage splices them into
 the patched DEF. The slices are not touched.
+
+The stage reads nets by query, so it must work on any rebuild of the top.
+Three rules keep it so. Around the APB block and its ports, between the
+slice columns, the base top has M6 and M7 blocked for routing, since the
+fix can take no source whose net has any wire there and the router had put
+jogs of short local nets on them. Within a spare group, a gate takes
+NOR2x1, NAND2x1 and INVx1 before the group's other strength, so that the
+group keeps its INVx2 for the net that leaves it and the small cells with
+close pins come last. A spare whose pins the router cannot reach is left out
+and the fix is made again, three times at most.
 
 .. list-table::
    :header-rows: 1

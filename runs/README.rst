@@ -277,6 +277,24 @@ clocks and electrical checks (``../alpm_slice_1250/closure``).
      - 0
      - 2,619.4 (cells only)
      - 16,526
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record`` (``area_recovery``), ``alpm_slice``
+     - sign-off, PASS
+     - +53.0
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 2,491.9
+     - 15,142
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record`` (``area_recovery``), ``alpm_slice_1250``
+     - sign-off, PASS
+     - +30.8
+     - 0
+     - +13.2 (FF)
+     -
+     - 0
+     - 2,470.5
+     - 15,044
 
 Top
 ---
@@ -705,6 +723,33 @@ in ``alpm_eco/``.
      - 0
      - 
      - 9,091
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record`` (``../alpm_slice/area_recovery``), ``alpm``
+     - sign-off, PASS
+     - +60.0
+     - 0
+     - +10.8 (FF)
+     -
+     - 0
+     - 1,206.7 (cells only)
+     - 8,757
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record``, ``alpm_eco``
+     - sign-off, PASS
+     - +60.0
+     - 0
+     - +10.8 (FF)
+     -
+     - 0
+     - 1,209.6 (cells only)
+     - 
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record``, ``alpm_1250``: setup under the 20 ps target
+     - sign-off, PASS
+     - +19.1
+     - 0
+     - +11.8 (FF)
+     -
+     - 0
+     - 1,217.0 (cells only)
+     - 8,806
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay

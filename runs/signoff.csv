@@ -1,34 +1,34 @@
 name,figure,value
 alpm,bench_latency_cycles,14
 alpm,bench_lookups_per_frame,124
-alpm,cell_area_um2,1196.81
+alpm,cell_area_um2,1206.74
 alpm,core_area_um2,126413
 alpm,die_area_um2,127987
 alpm,excepted_endpoints,360
 alpm,exceptions,15
-alpm,hold_slack_ns,0.009476
+alpm,hold_slack_ns,0.010817
 alpm,max_delays_ns,22.0445
 alpm,period_ns,0.8889
-alpm,power_mw,131.828
-alpm,setup_slack_ns,0.052445
-alpm,synth_cells,6087
+alpm,power_mw,131.506
+alpm,setup_slack_ns,0.060012
+alpm,synth_cells,6094
 alpm,timed_endpoints,11223
-alpm,wire_length_um,178925
+alpm,wire_length_um,186347
 alpm_1250,bench_latency_cycles,14
 alpm_1250,bench_lookups_per_frame,124
-alpm_1250,cell_area_um2,1241.76
+alpm_1250,cell_area_um2,1216.96
 alpm_1250,core_area_um2,126413
 alpm_1250,die_area_um2,127987
 alpm_1250,excepted_endpoints,360
 alpm_1250,exceptions,15
-alpm_1250,hold_slack_ns,0.009887
+alpm_1250,hold_slack_ns,0.01183
 alpm_1250,max_delays_ns,21.84
 alpm_1250,period_ns,0.8
-alpm_1250,power_mw,141.1
-alpm_1250,setup_slack_ns,0.039759
-alpm_1250,synth_cells,6416
+alpm_1250,power_mw,141.395
+alpm_1250,setup_slack_ns,0.019113
+alpm_1250,synth_cells,6369
 alpm_1250,timed_endpoints,11223
-alpm_1250,wire_length_um,181619
+alpm_1250,wire_length_um,184998
 alpm_1250_eco,bench_commit_delay_base_cycles,32
 alpm_1250_eco,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco,bench_latency_cycles,14
@@ -88,20 +88,20 @@ alpm_eco,bench_commit_delay_idle_cycles,7.4
 alpm_eco,bench_latency_cycles,14
 alpm_eco,bench_lookups_per_frame,124
 alpm_eco,bench_workload_end_ns,5518
-alpm_eco,cell_area_um2,1199.63
+alpm_eco,cell_area_um2,1209.56
 alpm_eco,core_area_um2,126413
 alpm_eco,die_area_um2,127987
 alpm_eco,eco_cells,24
 alpm_eco,excepted_endpoints,364
 alpm_eco,exceptions,17
-alpm_eco,hold_slack_ns,0.009492
+alpm_eco,hold_slack_ns,0.010815
 alpm_eco,max_delays_ns,22.0445
 alpm_eco,period_ns,0.8889
-alpm_eco,power_mw,131.845
-alpm_eco,setup_slack_ns,0.05259
-alpm_eco,synth_cells,6151
+alpm_eco,power_mw,131.523
+alpm_eco,setup_slack_ns,0.060002
+alpm_eco,synth_cells,6128
 alpm_eco,timed_endpoints,11232
-alpm_eco,wire_length_um,179241
+alpm_eco,wire_length_um,186686
 alpm_eco_metal,bench_commit_delay_base_cycles,21.8
 alpm_eco_metal,bench_commit_delay_idle_cycles,7.4
 alpm_eco_metal,bench_latency_cycles,14
@@ -139,29 +139,29 @@ alpm_metal,timed_endpoints,11223
 alpm_metal,wire_length_um,181355
 alpm_slice,bench_latency_cycles,14
 alpm_slice,bench_lookups_per_frame,124
-alpm_slice,cell_area_um2,2591.84
+alpm_slice,cell_area_um2,2491.87
 alpm_slice,core_area_um2,14474.6
 alpm_slice,die_area_um2,15532.7
 alpm_slice,excepted_endpoints,0
 alpm_slice,exceptions,1
-alpm_slice,hold_slack_ns,0.011537
+alpm_slice,hold_slack_ns,0.00876
 alpm_slice,period_ns,0.8889
-alpm_slice,power_mw,24.5463
-alpm_slice,setup_slack_ns,0.132329
+alpm_slice,power_mw,24.464
+alpm_slice,setup_slack_ns,0.052963
 alpm_slice,synth_cells,12021
 alpm_slice,timed_endpoints,19849
-alpm_slice,wire_length_um,142656
+alpm_slice,wire_length_um,151668
 alpm_slice_1250,bench_latency_cycles,14
 alpm_slice_1250,bench_lookups_per_frame,124
-alpm_slice_1250,cell_area_um2,2574.84
+alpm_slice_1250,cell_area_um2,2470.48
 alpm_slice_1250,core_area_um2,14474.6
 alpm_slice_1250,die_area_um2,15532.7
 alpm_slice_1250,excepted_endpoints,0
 alpm_slice_1250,exceptions,1
-alpm_slice_1250,hold_slack_ns,0.007597
+alpm_slice_1250,hold_slack_ns,0.01319
 alpm_slice_1250,period_ns,0.8
-alpm_slice_1250,power_mw,26.2061
-alpm_slice_1250,setup_slack_ns,0.06073
+alpm_slice_1250,power_mw,26.2615
+alpm_slice_1250,setup_slack_ns,0.030783
 alpm_slice_1250,synth_cells,12039
 alpm_slice_1250,timed_endpoints,19849
-alpm_slice_1250,wire_length_um,144890
+alpm_slice_1250,wire_length_um,154143

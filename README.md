@@ -30,6 +30,42 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
+Release 1.3, area recovery on the slice's hold buffers and the clock trees
+at both grades, is not released yet. Its code stands at commit `62f2717`
+(the flow of `560ec22`, with the tops' power sections taking the slices'
+new power), and `runs/alpm_slice/area_recovery.rst` records the breakdown,
+the causes, the fixes and the results. The table below is from the sign-off
+command's whole runs with `--record` on the working build of that commit
+(`alpm_slice`, `alpm_slice_1250`, `alpm`, `alpm_eco`, `alpm_1250`; their
+figures are in `runs/signoff.csv`) and from the project's steps on the
+working build of `a989ef3`, whose layouts that commit rebuilds with the same
+sign-off figures. Every other figure in this README is still release 1.2's.
+
+| Target | 1.125 GHz: release 1.2 | 1.125 GHz: now | 1.25 GHz: release 1.2 | 1.25 GHz: now | Met |
+|---|---|---|---|---|---|
+| Slice cell area at most 96% of release 1.2's | 2,634.6 um2 | 2,491.9 um2 (target 2,529) | 2,619.4 um2 | 2,470.5 um2 (target 2,514) | yes |
+| Chip's hold buffers at most 55% of release 1.2's | 9,535 | 4,006 (42%) | 9,873 | 3,693 (37%) | yes |
+| Slice hold buffers (`make breakdown`) | 2,256 | 865 | 2,322 | 829 | |
+| Top power, slices at their new power, no higher | 131.501 mW | 131.506 mW | 141.451 mW | 141.395 mW | no at 1.125 GHz (+0.005 mW) |
+| Late-change top power, no higher | 131.52 mW | 131.52 mW | 141.47 mW | not run | yes at 1.125 GHz |
+| Leakage lower (slice; top) | 0.5195; 0.904 mW | 0.5195; 0.904 mW | 0.5194; 0.905 mW | 0.5193; 0.905 mW | no: equal |
+| Slice insertion at SS at most 174.1 ps (sign-off; views) | 187.9; 182.3 ps | 172.7; 158.0 ps | 191.6; 179.6 ps | 177.2; 162.2 ps | 1.125 GHz yes; 1.25 GHz on the views only (the port's driver adds 13 ps) |
+| 1.25 GHz top's registers no later than 327.9 ps (SS) | 327.8 ps | 319.6 ps | 345.2 ps | 322.1 ps | yes |
+| Setup at least +20 ps at SS: slice; base top; flat | +118.4; +52.1; +48.1 ps | +53.0; +60.0; +38.2 ps | +68.4; +32.2; +26.9 ps | +30.8; +19.1; +23.5 ps | no: `alpm_1250` +19.1 ps |
+| Hold at least 0: slice; base top; flat at FF | +13.3; +10.4; +10.5 ps | +8.8; +10.8; +12.2 ps | +12.0; +10.3; +11.0 ps | +13.2; +11.8; +11.9 ps | yes |
+| Clock balance within 10 ps, flat | 2.7, 6.5 ps | 1.7 to 3.0 ps | 6.6, 6.0 ps | 1.3 to 3.4 ps | yes |
+| Slice utilization 52% +/- 1 | 52.4% | 51.4% | 52.3% | 51.3% | yes |
+| IR drop: slice 2.0%; top 1.0% | 0.27%; 0.51% | 0.28%; 0.51% | 0.29%; 0.55% | 0.27%; 0.55% | yes |
+| Late change: commit term at least 60 ps (flat) | +145.7 ps | +142.2 ps | +92.7 ps | +70.5 ps | yes |
+
+Sign-off verdicts at `62f2717`: SIGNOFF PASS for `alpm_slice`,
+`alpm_slice_1250`, `alpm`, `alpm_eco` and `alpm_1250`. Not run at that
+commit: `alpm_metal` and `alpm_eco_metal`, whose electrical check failed on
+the same layouts in an earlier run (345.4 ps of slew at
+`spare_g01_nand2_1/A` against 320 ps), `alpm_1250_eco`, `alpm_1250_metal`
+and `alpm_1250_eco_metal`. No clean `make signoff` and no
+`signoff run --release` ran for release 1.3.
+
 Release 1.2 is commit `13cdfd1` on `main`: both speed grades, each in
 four revisions, with spare cells at both levels and the write-error fix in
 metal. `make signoff` and `make signoff GRADE=1250` ran on fresh clones of
@@ -163,12 +199,17 @@ Closed:
 
 Open:
 
-- At 1.25 GHz the top's registers arrive at 345.2 ps (SS, mean), later than
-  release 1.1's 327.9 ps; the slice's tree has 191.6 ps of insertion. The
-  spares and the top's new synthesis moved the tree, and the cause was not
-  looked into. Every clock target holds.
-- The slice's hold buffers (about a fifth of its cells) stay as they were;
-  they are the next work, as area recovery.
+- Release 1.3 (above): the 1.25 GHz top's setup is +19.1 ps against 20;
+  the 1.125 GHz top's power is 0.005 mW over release 1.2's and no leakage
+  is lower; the fixed 1.125 GHz tops break the slew limit at the fix's
+  crossing net; five top configurations have no sign-off run and none a
+  release verdict at the code's commit; the event counter's clock skew at
+  1.25 GHz was measured, not fixed; SRAM clocks that arrive early were not
+  tried; `make hold-spreads` reads the base top's flat timing only.
+- In release 1.2, at 1.25 GHz the top's registers arrive at 345.2 ps (SS,
+  mean), later than release 1.1's 327.9 ps, and the slice's hold buffers
+  are about a seventh of its cells; release 1.3's flow brings them to
+  322.1 ps and 829 (above).
 - Crosstalk is not analyzed: the timing has no delta delays, and the
   router's noise cures are off. Integration gets the SPEF with coupling
   capacitance and the slew of the nets over the slices (above).
@@ -215,10 +256,14 @@ after `alpm`). Other targets:
 | `make flat-timing-check`, `make flat-timing-check-eco`, `make flat-timing-check-metal`, `make view-error` | flat timing across the hierarchy of each revision (`REVISION=eco` for the late change with the fix), failing on negative slack or a clock balance over 10 ps; the slice views' error against it |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets of each level |
 | `make check-vt` | the share of SLVT cells on each level's final layout, at most 35% |
+| `make port-budgets`, `make check-budgets` | the slice's port hold budgets derived from flat timing at FF, and the check that no budget in either slice SDC is looser than flat timing allows |
+| `make breakdown` | cells, area and power by class, and hold buffers by endpoint kind, at every level of the grade from the final databases and the sign-off runs |
+| `make hold-spreads` | each endpoint's FF hold slack at every stage and in flat timing, with the spreads by endpoint class |
 | `make check-pins` | every pin of each final layout against the pin files in `flow/pins` |
 | `make check-spares` | every planned spare group whole on each final layout, no stray spare, every logic cell within the level's reach of a group |
 | `make over-slice-slew` | the slew of the top's nets that run over the slices (for the crosstalk note) |
-| `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-top-eco`, `make reset-sim` | scan shift and four-state reset simulations |
+| `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-top-eco`, `make scan-sim-top-metal`, `make scan-sim-top-eco-metal` | scan shift simulations of the slice and of each revision's final top |
+| `make reset-sim`, `make reset-sim-final` | four-state reset simulations of the synthesized netlists, and of the final slice and all four final tops |
 | `make equiv-slice`, `make equiv-top-eco` | equivalence of the slice's netlist and of the late-change top with their RTL |
 | `make faults` | every project check on its planted fault, each of which must fail |
 | `make pictures` | the layout pictures in `doc/` |
