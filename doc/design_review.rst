@@ -230,7 +230,7 @@ that covers it.
        setup at SS so that flat timing keeps 20 ps.
      - The late change's commit term, and the fixed revisions' sign-off and
        flat timing at both grades
-     - closed at 1.125 GHz and open at 1.25 GHz: the recovery stage runs on the slice only; flat setup at SS is +38.2 ps (1.125 GHz) and +23.5 ps (1.25 GHz) on every revision, and the commit term keeps 142.2 and 70.5 ps on the late change; the fixed 1.25 GHz tops have no sign-off run at this commit
+     - open in part: the recovery stage runs on the slice only; flat setup at SS is +38.2 ps (1.125 GHz) and +23.5 ps (1.25 GHz) on every revision, and the commit term keeps 142.2 and 70.5 ps on the late change; the fixed 1.25 GHz tops give SIGNOFF PASS; the fixed 1.125 GHz tops have no sign-off run at the code's commit
    * - AR-2
      - The slice's shift SDC sets a minimum delay of 0 on every input, and
        the hold repair read only the functional SDC. A budget that lets the

@@ -750,6 +750,33 @@ in ``alpm_eco/``.
      - 0
      - 1,217.0 (cells only)
      - 8,806
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record``, ``alpm_1250_eco``
+     - sign-off, PASS
+     - +19.1
+     - 0
+     - +11.8 (FF)
+     -
+     - 0
+     - 1,219.8 (cells only)
+     -
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record``, ``alpm_1250_metal``
+     - sign-off, PASS
+     - +19.1
+     - 0
+     - +11.8 (FF)
+     -
+     - 0
+     - 1,217.0 (cells only)
+     -
+   * - Release 1.3 code, ``62f2717``, sign-off with ``--record``, ``alpm_1250_eco_metal``
+     - sign-off, PASS
+     - +19.2
+     - 0
+     - +11.8 (FF)
+     -
+     - 0
+     - 1,219.8 (cells only)
+     -
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay

@@ -34,55 +34,55 @@ alpm_1250_eco,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco,bench_latency_cycles,14
 alpm_1250_eco,bench_lookups_per_frame,124
 alpm_1250_eco,bench_workload_end_ns,5186
-alpm_1250_eco,cell_area_um2,1244.58
+alpm_1250_eco,cell_area_um2,1219.78
 alpm_1250_eco,core_area_um2,126413
 alpm_1250_eco,die_area_um2,127987
 alpm_1250_eco,eco_cells,24
 alpm_1250_eco,excepted_endpoints,364
 alpm_1250_eco,exceptions,17
-alpm_1250_eco,hold_slack_ns,0.009887
+alpm_1250_eco,hold_slack_ns,0.01183
 alpm_1250_eco,max_delays_ns,21.84
 alpm_1250_eco,period_ns,0.8
-alpm_1250_eco,power_mw,141.122
-alpm_1250_eco,setup_slack_ns,0.039761
-alpm_1250_eco,synth_cells,6169
+alpm_1250_eco,power_mw,141.415
+alpm_1250_eco,setup_slack_ns,0.019088
+alpm_1250_eco,synth_cells,6319
 alpm_1250_eco,timed_endpoints,11232
-alpm_1250_eco,wire_length_um,181904
+alpm_1250_eco,wire_length_um,185379
 alpm_1250_eco_metal,bench_commit_delay_base_cycles,32
 alpm_1250_eco_metal,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco_metal,bench_latency_cycles,14
 alpm_1250_eco_metal,bench_lookups_per_frame,124
 alpm_1250_eco_metal,bench_workload_end_ns,5186
-alpm_1250_eco_metal,cell_area_um2,1244.58
+alpm_1250_eco_metal,cell_area_um2,1219.78
 alpm_1250_eco_metal,core_area_um2,126413
 alpm_1250_eco_metal,die_area_um2,127987
 alpm_1250_eco_metal,eco_cells,0
 alpm_1250_eco_metal,excepted_endpoints,364
 alpm_1250_eco_metal,exceptions,17
-alpm_1250_eco_metal,hold_slack_ns,0.010353
+alpm_1250_eco_metal,hold_slack_ns,0.01183
 alpm_1250_eco_metal,max_delays_ns,21.84
 alpm_1250_eco_metal,period_ns,0.8
-alpm_1250_eco_metal,power_mw,141.474
-alpm_1250_eco_metal,setup_slack_ns,0.031314
-alpm_1250_eco_metal,synth_cells,6218
+alpm_1250_eco_metal,power_mw,141.416
+alpm_1250_eco_metal,setup_slack_ns,0.019205
+alpm_1250_eco_metal,synth_cells,6228
 alpm_1250_eco_metal,timed_endpoints,11232
-alpm_1250_eco_metal,wire_length_um,180319
+alpm_1250_eco_metal,wire_length_um,185979
 alpm_1250_metal,bench_latency_cycles,14
 alpm_1250_metal,bench_lookups_per_frame,124
-alpm_1250_metal,cell_area_um2,1241.76
+alpm_1250_metal,cell_area_um2,1216.96
 alpm_1250_metal,core_area_um2,126413
 alpm_1250_metal,die_area_um2,127987
 alpm_1250_metal,eco_cells,0
 alpm_1250_metal,excepted_endpoints,360
 alpm_1250_metal,exceptions,15
-alpm_1250_metal,hold_slack_ns,0.010307
+alpm_1250_metal,hold_slack_ns,0.01183
 alpm_1250_metal,max_delays_ns,21.84
 alpm_1250_metal,period_ns,0.8
-alpm_1250_metal,power_mw,141.452
-alpm_1250_metal,setup_slack_ns,0.031697
-alpm_1250_metal,synth_cells,6205
+alpm_1250_metal,power_mw,141.397
+alpm_1250_metal,setup_slack_ns,0.019085
+alpm_1250_metal,synth_cells,6202
 alpm_1250_metal,timed_endpoints,11223
-alpm_1250_metal,wire_length_um,179909
+alpm_1250_metal,wire_length_um,185663
 alpm_eco,bench_commit_delay_base_cycles,21.8
 alpm_eco,bench_commit_delay_idle_cycles,7.4
 alpm_eco,bench_latency_cycles,14

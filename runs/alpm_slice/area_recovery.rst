@@ -709,8 +709,11 @@ What failed or went unchecked
 - The 1.125 GHz top's power is 0.005 mW over release 1.2's, and no top's
   leakage is lower at the recorded precision (above).
 - The two fixed 1.125 GHz tops fail the sign-off's slew limit at
-  ``spare_g01_nand2_1/A`` (above); they and the fixed 1.25 GHz tops and
-  ``alpm_1250_eco`` have no sign-off run at this commit.
+  ``spare_g01_nand2_1/A`` (above), and have no sign-off run at this commit.
+  ``alpm_1250_eco``, ``alpm_1250_metal`` and ``alpm_1250_eco_metal`` give
+  SIGNOFF PASS there (runs with ``--record``: 141.415, 141.397 and
+  141.416 mW against release 1.2's 141.47, 141.45 and 141.47 mW; setup
+  +19.1 ps on each).
 - No clean ``make signoff`` and no ``signoff run --release`` ran for this
   release.
 - The recovery stage's power recovery is taken back whole when it ends under

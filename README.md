@@ -47,7 +47,7 @@ sign-off figures. Every other figure in this README is still release 1.2's.
 | Chip's hold buffers at most 55% of release 1.2's | 9,535 | 4,006 (42%) | 9,873 | 3,693 (37%) | yes |
 | Slice hold buffers (`make breakdown`) | 2,256 | 865 | 2,322 | 829 | |
 | Top power, slices at their new power, no higher | 131.501 mW | 131.506 mW | 141.451 mW | 141.395 mW | no at 1.125 GHz (+0.005 mW) |
-| Late-change top power, no higher | 131.52 mW | 131.52 mW | 141.47 mW | not run | yes at 1.125 GHz |
+| Late-change and fixed tops' power, no higher (`_eco`; `_metal`; `_eco_metal`) | 131.52; 131.50; 131.52 mW | 131.52 mW; not run; not run | 141.47; 141.45; 141.47 mW | 141.415; 141.397; 141.416 mW | yes where run |
 | Leakage lower (slice; top) | 0.5195; 0.904 mW | 0.5195; 0.904 mW | 0.5194; 0.905 mW | 0.5193; 0.905 mW | no: equal |
 | Slice insertion at SS at most 174.1 ps (sign-off; views) | 187.9; 182.3 ps | 172.7; 158.0 ps | 191.6; 179.6 ps | 177.2; 162.2 ps | 1.125 GHz yes; 1.25 GHz on the views only (the port's driver adds 13 ps) |
 | 1.25 GHz top's registers no later than 327.9 ps (SS) | 327.8 ps | 319.6 ps | 345.2 ps | 322.1 ps | yes |
@@ -58,12 +58,14 @@ sign-off figures. Every other figure in this README is still release 1.2's.
 | IR drop: slice 2.0%; top 1.0% | 0.27%; 0.51% | 0.28%; 0.51% | 0.29%; 0.55% | 0.27%; 0.55% | yes |
 | Late change: commit term at least 60 ps (flat) | +145.7 ps | +142.2 ps | +92.7 ps | +70.5 ps | yes |
 
-Sign-off verdicts at `62f2717`: SIGNOFF PASS for `alpm_slice`,
-`alpm_slice_1250`, `alpm`, `alpm_eco` and `alpm_1250`. Not run at that
+Sign-off verdicts at `62f2717`, runs with `--record` on its working
+build: SIGNOFF PASS for `alpm_slice`, `alpm_slice_1250`, `alpm`,
+`alpm_eco`, `alpm_1250`, `alpm_1250_eco`, `alpm_1250_metal` and
+`alpm_1250_eco_metal` (setup +19.1 ps on each 1.25 GHz top, under the
+20 ps target, though within the sign-off's own limits). Not run at that
 commit: `alpm_metal` and `alpm_eco_metal`, whose electrical check failed on
 the same layouts in an earlier run (345.4 ps of slew at
-`spare_g01_nand2_1/A` against 320 ps), `alpm_1250_eco`, `alpm_1250_metal`
-and `alpm_1250_eco_metal`. No clean `make signoff` and no
+`spare_g01_nand2_1/A` against 320 ps). No clean `make signoff` and no
 `signoff run --release` ran for release 1.3.
 
 Release 1.2 is commit `13cdfd1` on `main`: both speed grades, each in
@@ -202,8 +204,8 @@ Open:
 - Release 1.3 (above): the 1.25 GHz top's setup is +19.1 ps against 20;
   the 1.125 GHz top's power is 0.005 mW over release 1.2's and no leakage
   is lower; the fixed 1.125 GHz tops break the slew limit at the fix's
-  crossing net; five top configurations have no sign-off run and none a
-  release verdict at the code's commit; the event counter's clock skew at
+  crossing net; the two fixed 1.125 GHz tops have no sign-off run and no
+  configuration a release verdict at the code's commit; the event counter's clock skew at
   1.25 GHz was measured, not fixed; SRAM clocks that arrive early were not
   tried; `make hold-spreads` reads the base top's flat timing only.
 - In release 1.2, at 1.25 GHz the top's registers arrive at 345.2 ps (SS,
