@@ -8,7 +8,7 @@ METAL_SCRIPTS := flow/common.tcl flow/eco.tcl flow/reports.tcl flow/top/metal_fi
 metal_env = FLOW_DIR=flow BUILD_DIR=$(METAL_DIR) START_DIR=$(METAL_START) SDC='$(METAL_SDC)' FLOW_VT='$(FLOW_VT)' \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
-.PHONY: metal-fix gds-metal flat-timing-metal flat-timing-check-metal check-spares-metal mask-changes
+.PHONY: metal-fix gds-metal flat-timing-metal flat-timing-check-metal check-spares-metal mask-changes metal-slew-fault
 
 # The fix on the start's final database, routed in a scratch session and
 # spliced into the start's DEF. The start is read by checksum only, so this
@@ -40,6 +40,25 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
 	$(PYTHON) flow/splice_def.py $(@D)/work/edited.def $(@D)/work/routed.def $(@D)/work/changed_nets.txt $(@D)/final.def
 	$(call run_logged,$(metal_env) $(PNR) flow/top/metal_final.tcl,metal_final)
 	grep -E '^Metal fix:' $(@D)/logs/metal_final.log
+
+# Planted fault of the fix's slew check: the fix's edits routed again with
+# no net taking the long nets' rule, as release 1.2 routed them. On the
+# 1.125 GHz grade's tops the crossing from the port group then exceeds the
+# check's 280 ps and the final step must fail; the 1.25 GHz grade's
+# crossing stays under it, so the fault is planted on the 1.125 GHz grade.
+METAL_FAULT_DIR := $(METAL_DIR)_slew_fault
+
+metal-slew-fault: $(METAL_DIR)/final.odb
+	rm -rf $(METAL_FAULT_DIR) && mkdir -p $(METAL_FAULT_DIR)/logs $(METAL_FAULT_DIR)/work $(METAL_FAULT_DIR)/reports
+	cp $(METAL_DIR)/work/edited.def $(METAL_DIR)/work/changed_nets.txt $(METAL_FAULT_DIR)/work/
+	$(metal_env) BUILD_DIR=$(METAL_FAULT_DIR) LONG_NET_UM=100000 $(PNR) flow/top/metal_route.tcl \
+	  > $(METAL_FAULT_DIR)/logs/metal_route.log 2>&1 || { tail -n 20 $(METAL_FAULT_DIR)/logs/metal_route.log; exit 1; }
+	$(PYTHON) flow/splice_def.py $(METAL_FAULT_DIR)/work/edited.def $(METAL_FAULT_DIR)/work/routed.def \
+	  $(METAL_FAULT_DIR)/work/changed_nets.txt $(METAL_FAULT_DIR)/final.def
+	if $(metal_env) BUILD_DIR=$(METAL_FAULT_DIR) $(PNR) flow/top/metal_final.tcl > $(METAL_FAULT_DIR)/logs/metal_final.log 2>&1; then \
+	  grep -E '^Metal fix: slowest' $(METAL_FAULT_DIR)/logs/metal_final.log; echo "metal slew fault: not caught"; exit 1; fi
+	grep -E "^Metal fix: slowest edge .* over the fix's limit" $(METAL_FAULT_DIR)/logs/metal_final.log
+	@echo "metal slew fault: caught"
 
 # GDS with the start's slice layout
 gds-metal: $(METAL_DIR)/final.gds

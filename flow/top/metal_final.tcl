@@ -112,6 +112,16 @@ foreach name $changed {
   }
 }
 note [format "slowest edge on the changed nets %.1f ps at %s" {*}$slowest]
+
+# The sign-off's slew limit is 320 ps. At one load of a rebuilt 1.125 GHz
+# top it read 345.4 ps where this session read 306.1 ps, 13% more, so the
+# fix's nets are held to 280 ps here.
+set slew_limit 280.0
+if {[lindex $slowest 0] > $slew_limit} {
+  note [format "slowest edge %.1f ps is over the fix's limit of %.1f ps" [lindex $slowest 0] $slew_limit]
+  close $report
+  exit 1
+}
 set failing [count_violations after]
 close $report
 report_stage final

@@ -48,6 +48,44 @@ foreach net [$block getNets] {
 }
 puts "Metal route: $held nets held as special wiring, [dict size $changed] to route"
 
+# Long nets
+# The net that crosses from the port-side group to the register side runs
+# about 165 um from one INVx2, and its slew is mostly the driver's into the
+# wire's capacitance. On a rebuilt 1.125 GHz top, routed at the least
+# spacing between busy tracks, it took 32.3 fF against 23.3 fF for a
+# route of the same length at 1.25 GHz, and the sign-off read 345.4 ps of
+# slew at its load (limit 320). Every changed net whose pins lie more than
+# 100 um apart (half perimeter) takes the clock tree's rule, which doubles
+# the spacing at the default width, to cut the coupling to its neighbours.
+# LONG_NET_UM moves that bound; the slew check's planted fault raises it
+# past every net, which routes the fix as release 1.2 did.
+set spaced_rule ""
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    set spaced_rule [$net getNonDefaultRule]
+    break
+  }
+}
+if {$spaced_rule eq ""} { error "no non-default rule on the clock nets to take for long nets" }
+set long_limit [$block micronsToDbu [expr {[info exists ::env(LONG_NET_UM)] ? $::env(LONG_NET_UM) : 100}]]
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $long_limit} {
+    $net setNonDefaultRule $spaced_rule
+    puts [format "Metal route: %s spans %.1f um and takes the rule %s" $name [$block dbuToMicrons $span] [$spaced_rule getName]]
+  }
+}
+
 # Route
 set_thread_count 8
 set_routing_layers -signal M2-M5
