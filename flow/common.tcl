@@ -14,6 +14,13 @@ set vt_suffix {LVT L RVT R SLVT SL}
 # DFFHQx4 has no scan twin. The small *xp* cells are the platform's own congestion bar.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# At the top the DC clock gates (ICGx2p67DC to ICGx8DC) are kept out of repair
+# too: their enable needs 74 to 85 ps of setup at SS for a fast edge, against
+# 41 to 46 ps for ICGx1 to ICGx5. On the 1.25 GHz top the repairs had sized
+# the update queue's input gate, whose enable comes from the upd_valid port,
+# to ICGx8DC, and that path was the top's worst (+19.1 ps at sign-off).
+set top_dont_use_cells [concat $dont_use_cells {ICG*DC_ASAP7*}]
+
 # Settings of the router beyond OpenROAD's commands, where the tool set has any.
 # The database keeps them, so the floorplan stages apply them once.
 proc apply_router_settings {} {

@@ -22,7 +22,7 @@ foreach {library_corner file bias} [list SS $::env(SLICE_LIB) 30.0 FF $::env(SLI
   write_text $early_views/[file tail $file] $text
   read_liberty -corner $library_corner $early_views/[file tail $file]
 }
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 read_constraints $::env(SDC)
 set_wire_values
 

@@ -9,7 +9,7 @@ read_liberty $::env(SLICE_LIB)
 read_verilog $::env(NETLIST)
 link_design alpm
 apply_router_settings
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 
 # Scan flip-flops
 replace_scan_flops scan_en

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/spares.tcl
 read_db $build_dir/pdn.odb
 read_timing_libraries
 read_liberty $::env(SLICE_LIB)
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 read_constraints $::env(SDC)
 set_wire_values
 

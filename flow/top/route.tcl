@@ -6,7 +6,7 @@ read_db $build_dir/global_route.odb
 read_corner_libraries {SS FF}
 read_liberty -corner SS $::env(SLICE_LIB)
 read_liberty -corner FF $::env(SLICE_FAST_LIB)
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_wire_values
