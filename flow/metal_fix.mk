@@ -42,16 +42,18 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
 	grep -E '^Metal fix:' $(@D)/logs/metal_final.log
 
 # Planted fault of the fix's slew check: the fix's edits routed again with
-# no net taking the long nets' rule, as release 1.2 routed them. On the
-# 1.125 GHz grade's tops the crossing from the port group then exceeds the
-# check's 280 ps and the final step must fail; the 1.25 GHz grade's
-# crossing stays under it, so the fault is planted on the 1.125 GHz grade.
+# the crossing from the port group driven by an INVx1 in place of its INVx2.
+# The final step must fail on its slew.
 METAL_FAULT_DIR := $(METAL_DIR)_slew_fault
 
 metal-slew-fault: $(METAL_DIR)/final.odb
 	rm -rf $(METAL_FAULT_DIR) && mkdir -p $(METAL_FAULT_DIR)/logs $(METAL_FAULT_DIR)/work $(METAL_FAULT_DIR)/reports
-	cp $(METAL_DIR)/work/edited.def $(METAL_DIR)/work/changed_nets.txt $(METAL_FAULT_DIR)/work/
-	$(metal_env) BUILD_DIR=$(METAL_FAULT_DIR) LONG_NET_UM=100000 $(PNR) flow/top/metal_route.tcl \
+	cp $(METAL_DIR)/work/changed_nets.txt $(METAL_FAULT_DIR)/work/
+	driver=$$(grep -E '^ *- metal_port_setup ' $(METAL_DIR)/work/edited.def | grep -oE '\( [^ ]+ Y \)' | awk '{print $$2}'); \
+	test -n "$$driver" && \
+	sed -E "s/^( *- $$driver )INVx2_ASAP7_75t_R /\1INVx1_ASAP7_75t_R /" $(METAL_DIR)/work/edited.def > $(METAL_FAULT_DIR)/work/edited.def && \
+	! cmp -s $(METAL_DIR)/work/edited.def $(METAL_FAULT_DIR)/work/edited.def && echo "planted: $$driver is an INVx1"
+	$(metal_env) BUILD_DIR=$(METAL_FAULT_DIR) $(PNR) flow/top/metal_route.tcl \
 	  > $(METAL_FAULT_DIR)/logs/metal_route.log 2>&1 || { tail -n 20 $(METAL_FAULT_DIR)/logs/metal_route.log; exit 1; }
 	$(PYTHON) flow/splice_def.py $(METAL_FAULT_DIR)/work/edited.def $(METAL_FAULT_DIR)/work/routed.def \
 	  $(METAL_FAULT_DIR)/work/changed_nets.txt $(METAL_FAULT_DIR)/final.def

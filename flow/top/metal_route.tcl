@@ -57,8 +57,6 @@ puts "Metal route: $held nets held as special wiring, [dict size $changed] to ro
 # slew at its load (limit 320). Every changed net whose pins lie more than
 # 100 um apart (half perimeter) takes the clock tree's rule, which doubles
 # the spacing at the default width, to cut the coupling to its neighbours.
-# LONG_NET_UM moves that bound; the slew check's planted fault raises it
-# past every net, which routes the fix as release 1.2 did.
 set spaced_rule ""
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
@@ -67,7 +65,7 @@ foreach net [$block getNets] {
   }
 }
 if {$spaced_rule eq ""} { error "no non-default rule on the clock nets to take for long nets" }
-set long_limit [$block micronsToDbu [expr {[info exists ::env(LONG_NET_UM)] ? $::env(LONG_NET_UM) : 100}]]
+set long_limit [$block micronsToDbu 100]
 dict for {name flag} $changed {
   set net [$block findNet $name]
   set xs {}
