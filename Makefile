@@ -182,6 +182,7 @@ faults:
 	$(MAKE) check-pins-fault
 	$(MAKE) check-spares-fault
 	$(MAKE) check-budgets-fault
+	$(MAKE) metal-slew-fault
 
 # Pins of each level's final layout against the pin files, which give the
 # 1.125 GHz grade's pins: both grades must have the same pins. The fault is a
