@@ -230,7 +230,7 @@ that covers it.
        setup at SS so that flat timing keeps 20 ps.
      - The late change's commit term, and the fixed revisions' sign-off and
        flat timing at both grades
-     - open in part: the recovery stage runs on the slice only; flat setup at SS is +38.2 ps (1.125 GHz) and +23.5 ps (1.25 GHz) on every revision, and the commit term keeps 142.2 and 70.5 ps on the late change; the fixed 1.25 GHz tops give SIGNOFF PASS; the fixed 1.125 GHz tops have no sign-off run at the code's commit
+     - closed: the recovery stage runs on the slice only; flat setup at SS is +38.2 ps (1.125 GHz) and +23.5 ps (1.25 GHz) on every revision, the commit term keeps 112.9 and 85.8 ps on the late change, and all four fixed tops give SIGNOFF PASS (sign-off runs with ``--record`` at ``d78537b``)
    * - AR-2
      - The slice's shift SDC sets a minimum delay of 0 on every input, and
        the hold repair read only the functional SDC. A budget that lets the
@@ -241,7 +241,7 @@ that covers it.
        (global route, recovery, ECO) time the shift mode in scenes of its
        own.
      - The slice's sign-off hold in shift, and flat shift timing at FF
-     - closed: the slice's sign-off hold is +8.8 ps (1.125 GHz, shift at FF the worst) and +13.2 ps (1.25 GHz), and flat shift hold at FF is +12.2 and +11.9 ps on every revision
+     - closed: the slice's sign-off hold is +8.8 ps (1.125 GHz, shift at FF the worst) and +13.2 ps (1.25 GHz), and flat shift hold at FF is +9.1 to +9.3 ps (1.125 GHz) and +8.9 to +10.1 ps (1.25 GHz) over the four revisions
    * - AR-3
      - A smaller slice would move the top's pins. The top's die height
        follows the slice's, so a shrunk slice moves the keep-out and all 528
@@ -261,7 +261,7 @@ that covers it.
        falling clock arrival where the wire allows.
      - The slice's and the top's shift hold at FF, and the scan class of
        ``make breakdown``
-     - open in part: the slice's scan-class hold buffers fell from 522 to 15 and from 642 to 47; the top's, whose chains are not stitched again, rose from 78 to 115 and from 53 to 72
+     - open in part: the slice's scan-class hold buffers fell from 522 to 15 and from 642 to 47; the top's, whose chains are not stitched again, rose from 78 to 142 and from 53 to 84
    * - AR-5
      - Hold buffers move to the top. The top's tree stage repairs hold
        against the slices' views with a 10 ps margin, so a port group left
@@ -272,4 +272,4 @@ that covers it.
        section "Hold budgets").
      - The top's hold buffers by kind in ``make breakdown``, before and
        after, and ``make check-budgets``
-     - closed: the top's hold buffers are 546 (511 in release 1.2) and 377 (585), counted in the chip's totals of 42% and 37% of release 1.2's; ``make check-budgets`` leaves 5.5 to 38.9 ps (1.125 GHz) and 8.9 to 46.7 ps (1.25 GHz) in both modes
+     - closed: the top's hold buffers are 405 (511 in release 1.2) and 434 (585), counted in the chip's totals of 40.5% and 38.0% of release 1.2's; ``make check-budgets`` leaves 0.2 to 29.6 ps (1.125 GHz, ``hz_conflict`` the thinnest) and 7.5 to 47.3 ps (1.25 GHz) in both modes

@@ -27,31 +27,30 @@ parasitics of the grade it runs at.
    * - ``clk`` period in ``func``; request, result and update budgets
      - 888.9 ps; 355, 400, 445 ps
      - 800 ps; 320, 360, 400 ps
-   * - Slice: cells; buffers (clock tree, repair, hold and fan-out trees)
-     - 15,999; 3,701 buffers
-     - 15,950; 3,690 buffers
-   * - Slice: threshold-voltage mix (LVT / RVT / SLVT)
-     - 320 / 15,679 / 0
-     - 402 / 15,548 / 0
-   * - Slice: clock tree (levels, clock buffers) and insertion at the
-       registers at SS, FF, TT (the timing views' clock paths)
-     - 7 levels, 182 buffers; 189.3, 120.0, 144.7 ps
-     - 6 levels, 213 buffers; 174.1, 109.9, 132.8 ps
-   * - Top: cells and threshold-voltage mix (LVT / RVT / SLVT)
-     - 8,411; 882 / 7,529 / 0
-     - 8,551; 1,176 / 7,375 / 0
+   * - Slice: cells without spares; threshold-voltage mix (LVT / RVT / SLVT)
+     - 14,876; 504 / 14,372 / 0
+     - 14,778; 757 / 14,021 / 0
+   * - Slice: clock buffers, and insertion at the registers at SS, FF, TT
+       (the timing views' clock paths)
+     - 172 buffers; 158.0, 96.2, 118.2 ps
+     - 319 buffers; 162.2, 98.4, 121.2 ps
+   * - Top: cells without spares; threshold-voltage mix (LVT / RVT / SLVT)
+     - 8,396; 565 / 7,831 / 0
+     - 8,735; 1,132 / 7,603 / 0
    * - Top: mean clock arrival at the top's registers at SS
-     - 343.7 ps
-     - 327.9 ps
+     - 320.1 ps
+     - 321.2 ps
    * - Outline, pins and keep-out
      - slice 123.98 x 125.28 um, top 438.91 x 291.60 um
      - the same
    * - Power on the sustained workload, SS (slice / block)
-     - 24.55 / 131.83 mW
-     - 26.21 / 141.10 mW
+     - 24.46 / 131.47 mW
+     - 26.26 / 141.28 mW
 
-The figures are those of release 1.1's layouts (commit ``4fa4780``; ``runs/signoff.csv`` and
-the flow's final reports); the README gives the rest.
+The figures are those of release 1.3's layouts, from the working build of
+commit ``d78537b``: ``make check-vt``, the timing views' logs, the tree
+stage's log and the sign-off runs recorded in ``runs/signoff.csv``. The
+README gives the rest.
 
 Two revisions are delivered with the same ports, pins, outline and keep-out.
 The base revision commits table changes in reserved slots only. The

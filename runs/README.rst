@@ -295,6 +295,24 @@ clocks and electrical checks (``../alpm_slice_1250/closure``).
      - 0
      - 2,470.5
      - 15,044
+   * - Release 1.3, ``d78537b``, sign-off with ``--record`` (``area_recovery``), ``alpm_slice``
+     - sign-off, PASS
+     - +53.0
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 2,491.9
+     - 15,142
+   * - Release 1.3, ``d78537b``, sign-off with ``--record`` (``area_recovery``), ``alpm_slice_1250``
+     - sign-off, PASS
+     - +30.8
+     - 0
+     - +13.2 (FF)
+     -
+     - 0
+     - 2,470.5
+     - 15,044
 
 Top
 ---
@@ -777,6 +795,78 @@ in ``alpm_eco/``.
      - 0
      - 1,219.8 (cells only)
      -
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm``
+     - sign-off, PASS
+     - +70.8
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 1,194.7 (cells only)
+     - 8,586
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_eco``
+     - sign-off, PASS
+     - +70.8
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 1,197.5 (cells only)
+     - 8,610
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_metal``
+     - sign-off, PASS
+     - +70.5
+     - 0
+     - +8.9 (FF)
+     -
+     - 0
+     - 1,194.7 (cells only)
+     - 8,586
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_eco_metal``
+     - sign-off, PASS
+     - +70.5
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 1,197.5 (cells only)
+     - 8,610
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_1250``
+     - sign-off, PASS
+     - +56.2
+     - 0
+     - +9.3 (FF)
+     -
+     - 0
+     - 1,233.5 (cells only)
+     - 8,925
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_1250_eco``
+     - sign-off, PASS
+     - +56.2
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 1,236.4 (cells only)
+     - 8,949
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_1250_metal``
+     - sign-off, PASS
+     - +56.2
+     - 0
+     - +9.6 (FF)
+     -
+     - 0
+     - 1,233.5 (cells only)
+     - 8,925
+   * - Release 1.3, ``d78537b``, sign-off with ``--record``, ``alpm_1250_eco_metal``
+     - sign-off, PASS
+     - +56.2
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 1,236.4 (cells only)
+     - 8,949
 
 The first placement ran before the slice had views of its own and with the
 crossing bounds set clock to clock: scan_en, given a second input delay

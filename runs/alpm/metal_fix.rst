@@ -81,3 +81,33 @@ one added cell is the tie-high cell, which the sign-off counts once it
 drives a net. The decode now builds the AND of the address terms from an
 ``AO22`` whose B inputs stay on the group's tie-low net, and no tie cell is
 used.
+
+Long crossings at double spacing
+--------------------------------
+
+On the tops rebuilt on release 1.3's slices the sign-off's electrical check
+failed on both fixed 1.125 GHz tops. The crossing from the port group to the
+register side (``metal_port_setup``, 175 um from the group's ``INVx2`` to
+``spare_g01_nand2_1/A``) read 345.4 ps of slew there against the 320 ps
+limit, where the fix's own final timing read 306.1 ps. Its M5 track ran at
+the least spacing between busy neighbours and carried 32.3 fF of wire,
+against 23.3 fF on a 1.25 GHz crossing of about the same length. The
+scratch session now routes every changed net whose pins lie more than
+100 um apart (half perimeter) with the clock tree's non-default rule, which
+doubles the spacing at the default width. The slowest edge on the fix's
+nets fell to 237.2 ps (base) and 219.1 ps (late change), and the sign-off's
+electrical check passed on both.
+
+The final step now fails when an edge on a changed net is slower than
+280 ps, since the sign-off read 13% more than the flow at that pin. ``make
+metal-slew-fault`` drives the crossing with an ``INVx1`` in place of its
+``INVx2``, and ``make faults`` runs it::
+
+    Metal fix: slowest edge 297.5 ps is over the fix's limit of 280.0 ps
+    metal slew fault: caught
+
+That is the 1.125 GHz base of release 1.3; the 1.25 GHz base is caught at
+310.4 ps. On release 1.3's tops the fix uses 27 spares at both grades and 54
+and 55 nets, and the slowest edges on its nets are 219.7 and 236.5 ps at
+1.125 GHz (base and late change) and 179.5 and 188.2 ps at 1.25 GHz. All
+four fixed tops give SIGNOFF PASS (``runs/signoff.csv``).

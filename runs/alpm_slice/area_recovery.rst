@@ -289,8 +289,8 @@ Hold margin
 ``make hold-spreads`` (``flow/hold_spreads.tcl``, ``flow/hold_spreads.py``)
 times every endpoint at FF at each stage and in flat timing, and reports
 the spread by endpoint class over endpoints with less than 40 ps. On the
-1.125 GHz layouts of this release (``/var/cache`` folder of the working
-build, commit of the record):
+1.125 GHz layouts of this release (working build of commit ``d78537b``,
+the top's column after the clock-gate change below):
 
 .. list-table:: Hold spreads at FF (ps: mean / worst / 1%)
    :header-rows: 1
@@ -302,15 +302,15 @@ build, commit of the record):
    * - Routed against the global route estimate, scan inputs
      - +0.5 / -12.2 / -4.9
      - -0.1 / -12.3 / -3.6
-     - +0.1 / -7.5 / -4.8
+     - +0.1 / -10.8 / -3.1
    * - Routed against the estimate, register inputs
      - -0.2 / -8.8 / -4.1
      - -0.1 / -6.2 / -3.9
-     - +0.3 / -2.4 / -2.4
+     - +2.2 / -1.1 / -1.1
    * - Routed against the estimate, SRAM inputs
      - +7.5 / -7.7 / -5.0
      - +8.4 / -4.2 / -0.9
-     - +1.8 / -11.1 / -11.1
+     - -0.6 / -12.3 / -12.3
    * - Flat against the block alone, internal endpoints
      - -3.8 worst (SRAM inputs), 0.0 elsewhere
      - -3.2 worst (SRAM inputs), 0.0 elsewhere
@@ -318,7 +318,8 @@ build, commit of the record):
    * - Flat against the top with the slices' views
      -
      -
-     - +1.3 at the slice pins (views pessimistic), 0.0 elsewhere
+     - -0.2 at the slice pins (views 0.2 ps optimistic), -0.3 worst at
+       registers fed by the slices, 0.0 elsewhere
 
 The slice repairs to 8 ps beyond its 8 ps uncertainty, which covers the
 99th percentile of both spreads together. The tail, a few scan inputs and
@@ -328,8 +329,9 @@ timed without wires: ``flow/slice/eco.tcl`` called the extraction without
 reading the result back, so its count of failing endpoints was taken on no
 wires. It now reads the extraction through a SPEF, as the top's does. The
 endpoints that need more than 8 ps are the top's four ``scan_in`` to scan
-input paths, which lose 14 to 19 ps to routing at the top and keep 4.6 ps
-(routed) and 5.9 ps (flat), and are left as they are.
+input paths, which lose up to 7.1 ps from the global route's estimate to
+routing and keep 9.4 ps (routed) and 9.7 ps (flat), and are left as they
+are.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -350,8 +352,12 @@ The shift SDC had 0 on every input, and the hold repair read only the
 functional SDC. The budgets stand in both SDCs, and the slice's repairs at
 global route, in the recovery stage and in the ECO stage time the shift mode
 in scenes of its own, read before any parasitics so that these reach them
-too. On this release's layouts ``make check-budgets`` leaves 7.7 to 28.6 ps
-of margin at 1.125 GHz (``hz_conflict`` the thinnest) in both modes.
+too. On this release's layouts (after the clock-gate change below) ``make
+check-budgets`` leaves 0.2 to 29.6 ps of margin at 1.125 GHz and 7.5 to
+47.3 ps at 1.25 GHz, in both modes. The thinnest is ``hz_conflict`` at
+1.125 GHz, whose budget of 40 ps meets the 40.2 ps that the rebuilt top
+gives it. It passes, with the slice's own hold margin behind it, but a
+rebuilt top that delivers it earlier would fail the check.
 
 SRAM pins
 ~~~~~~~~~
@@ -426,10 +432,14 @@ at sign-off (``clock_latency_ns`` of the ``alpm_1250`` run at commit
 ``62f2717``), within release 1.1's 327.9 ps (release 1.2: 345.2 ps; the flow's own report gives 321.8 ps
 against release 1.1's 327.9 ps, the figure quoted for it).
 
-The event counter's carry on ``alpm_1250``: on the rebuilt top it is no
-longer the worst setup path (third, +35.2 ps in the flow's final timing;
-the worst is ``upd_valid`` into the update queue's input clock gate,
-+23.1 ps there and +19.1 ps at sign-off). The counter's bits span four
+The event counter's carry on ``alpm_1250``: on the top rebuilt on the new
+slices it was no longer the worst setup path (third, +35.2 ps in the flow's
+final timing; the worst was ``upd_valid`` into the update queue's input
+clock gate, +23.1 ps there and +19.1 ps at sign-off, taken up below).
+After the clock-gate change the flow's worst setup endpoints are
+``u_slot_decision.bc_line_data[71]`` at +54.5 ps and the carry into
+``counter[6][30]`` at +59.5 ps. The figures that follow were measured
+before that change. The counter's bits span four
 clock leaves on two level-5 branches, and every one of the 13 counters
 spans four to six leaves. For ``counter[4]`` the launch clock arrives at
 355.4 ps (late) and the capture clock at 297.5 ps (early), with
@@ -443,6 +453,68 @@ the minimum against the maximum pin capacitance. A trial that moved the
 two leaf buffers ``clkbuf_leaf_28`` and ``clkbuf_leaf_29`` (BUFx12f) from
 LVT to RVT gave the counter 8.4 ps and left the worst slack as it was; it
 was not put into the flow, and the counter's skew stays open.
+
+The top's clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Once the tops had been rebuilt on the new slices, the 1.25 GHz top's worst
+setup path was ``upd_valid`` into the enable of the update queue's input
+clock gate: +23.1 ps in the flow and +19.1 ps at sign-off, under the top's
+20 ps. Two attempts at the top's ECO stage (paths under 20 ps repaired to
+25 ps, then under 25 ps to 30 ps) resized three cells and left both figures
+as they were. The data path is short (the port's buffer, an AND2, two
+inverters and an OR2, 176 ps from the port), and the gate's clock arrives
+88 ps before the registers' (258.0 against 346.3 ps at SS), as a gate's
+clock does. The rest was the gate's own setup of 87.0 ps: the repairs had
+sized the synthesized ICGx2 up to an ICGx8DC. In the Liberty the DC clock
+gates (ICGx2p67DC to ICGx8DC) need 74 to 85 ps of enable setup at SS for a
+fast edge, against 41 to 46 ps for ICGx1 to ICGx5::
+
+  ICGx5_ASAP7_75t_L     ENA setup  46.1  46.5  47.2  45.9  52.4 ...
+  ICGx8DC_ASAP7_75t_L   ENA setup  77.4  74.9  77.9  85.7  94.7 ...
+
+The top's stages now keep the DC clock gates out of repair
+(``top_dont_use_cells``). The slice keeps them, since its setup has room
+and its layouts stay as they are. Both grades' tops were rebuilt, and the
+sign-off runs with ``--record`` on the working build of ``d78537b`` give:
+
+.. list-table:: Tops before and after the clock-gate change (base revision, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz, before
+     - 1.125 GHz, after
+     - 1.25 GHz, before
+     - 1.25 GHz, after
+   * - Setup at SS / hold at FF (ps)
+     - +60.0 / +10.8
+     - +70.8 / +9.0
+     - +19.1 / +11.8
+     - +56.2 / +9.3
+   * - Power (mW)
+     - 131.506
+     - 131.468
+     - 141.395
+     - 141.279
+   * - Top's clock network (mW)
+     - 0.892
+     - 0.857
+     - 1.093
+     - 0.968
+   * - Cells in the flow's final report / sign-off cell area (um2)
+     - 8,567 / 1,206.7
+     - 8,396 / 1,194.7
+     - 8,616 / 1,217.0
+     - 8,735 / 1,233.5
+   * - Registers' mean clock arrival at SS (ps)
+     - 319.6
+     - 320.1
+     - 322.1
+     - 321.2
+
+At 1.125 GHz the change also brings the top's power under release 1.2's
+131.501 mW. At 1.25 GHz the top gains 119 cells in the flow's count, among them 57
+more HB1xp67 delay cells, and its power still falls.
 
 Recovery stage
 ~~~~~~~~~~~~~~
@@ -489,31 +561,50 @@ it failed four ways before it ran clean on all four revisions:
   no access point. Gates take the x1 cells first, and a spare whose pins the
   router can't reach is left out and the fix made again.
 
-On this release's layouts (commit ``62f2717``) the fix uses 27 spares and
-54 nets at 1.125 GHz (``spare_g03_nor2s_0`` left out as unreachable) and
-27 spares and 55 nets at 1.25 GHz. The crossing from the port group to the
-register side is 175 um of wire from the port group's INVx2 to
-``spare_g01_nand2_1/A`` at 1.125 GHz. The flow's own final timing reads
+On the layouts of commit ``62f2717`` the fix used 27 spares and 54 nets
+at 1.125 GHz (``spare_g03_nor2s_0`` left out as unreachable) and 27 spares
+and 55 nets at 1.25 GHz. The crossing from the port group to the register
+side was 175 um of wire from the port group's INVx2 to
+``spare_g01_nand2_1/A`` at 1.125 GHz. The flow's own final timing read
 306.1 ps of slew at that pin (312.2 ps on the late change's fixed top), and
 a sign-off run of an earlier build of the same layout read 345.4 ps there in
-``func`` and ``shift`` at SS, against the 320 ps limit: the electrical
-check fails on both fixed 1.125 GHz tops. A spare buffer as repeater in the
-middle of the crossing was tried: no spare group stands between the APB
-ports and the error register (the keep-out and the centre column lie
-between), so the nearest buffer was in the port group itself, and the flow
-then read 308.3 ps. The trial was taken back. The slew miss is open.
+``func`` and ``shift`` at SS, against the 320 ps limit. A spare buffer as
+repeater in the middle of the crossing was tried first: no spare group
+stands between the APB ports and the error register (the keep-out and the
+centre column lie between), so the nearest buffer was in the port group
+itself, and the flow then read 308.3 ps. The trial was taken back.
+
+The slew was mostly the INVx2's own, driving the wire's capacitance. The
+crossing carried 32.3 fF of wire against 23.3 fF on the 1.25 GHz crossing,
+which is about as long (162 um), because its M5 track ran at the least
+spacing between busy neighbours. The scratch session now routes every
+changed net whose pins lie more than 100 um apart (half perimeter) with the
+clock tree's non-default rule, which doubles the spacing at the default
+width. On the same layouts the slowest edge of all changed nets fell to
+237.2 ps (base) and 219.1 ps (late change), and ``signoff run --only
+electrical`` passed on ``alpm_metal`` and ``alpm_eco_metal`` (13 of 13
+items each). The fix's final step now fails when any changed net's edge is
+over 280 ps, since the sign-off read 13% more than the flow at that pin.
+``make metal-slew-fault`` drives the crossing with an INVx1 in place of its
+INVx2 and must fail there. On this release's tops it was caught at 297.5 ps
+(1.125 GHz) and 310.4 ps (1.25 GHz). Routed without the rule, the rebuilt
+1.125 GHz top of this release (after the clock-gate change above) reads
+217.8 ps, so the rule is now a guard rather than the cure.
+
+On this release's layouts the fix uses 27 spares at both grades, with 54
+nets at 1.125 GHz and 55 at 1.25 GHz. The slowest edges on its nets are
+219.7 and 236.5 ps at 1.125 GHz (base and late change) and 179.5 and
+188.2 ps at 1.25 GHz.
 
 Release 1.3
 -----------
 
-Figures of commit ``62f2717`` (the code of ``560ec22`` with the tops'
-power sections renewed): the sign-off runs with ``--record`` of
-``alpm_slice``, ``alpm_slice_1250``, ``alpm``, ``alpm_eco`` and
-``alpm_1250`` on its working build, and ``make breakdown``, ``make
-hold-spreads``, ``make check-budgets`` and flat timing on the working build
-of ``a989ef3``, whose layouts this commit rebuilds with the same sign-off
-figures (cell area, slacks and power of every run above equal that build's
-runs; only the slices' power in the tops' sections changed).
+Figures of commit ``d78537b``, whose layouts release 1.3 builds: the
+sign-off runs with ``--record`` of all ten configurations on its working
+build (their figures are in ``runs/signoff.csv``), and ``make breakdown``,
+``make hold-spreads``, ``make check-budgets`` and flat timing on the same
+build. The slices' layouts are those of commit ``62f2717``, whose runs gave
+the same slice figures.
 
 .. list-table:: Slice cells and area by class, release 1.2 against 1.3
    :header-rows: 1
@@ -578,32 +669,32 @@ targets of 2,529 and 2,514 um2.
    * - Port paths
      - 790 to 165 (``bc_*`` 38, ``req_*`` 127)
      - 716 to 129 (``req_*`` 129)
-     - 169 to 227 (``upd_*`` 131, ``lkp*_rsp_*`` 96)
-     - 294 to 103 (``upd_*`` 68, ``lkp*_rsp_*`` 35)
+     - 169 to 68 (``upd_*`` 68)
+     - 294 to 100 (``upd_*`` 69, ``lkp*_rsp_*`` 31)
    * - SRAM pins
      - 923 to 671
      - 945 to 638
-     - 264 to 201
-     - 238 to 202
+     - 264 to 195
+     - 238 to 250
    * - Scan inputs
      - 522 to 15
      - 642 to 47
-     - 78 to 115
-     - 53 to 72
+     - 78 to 142
+     - 53 to 84
    * - Register to register
      - 21 to 14
      - 19 to 15
-     - 0 to 3
+     - 0 to 0
      - 0 to 0
    * - Total
      - 2,256 to 865
      - 2,322 to 829
-     - 511 to 546
-     - 585 to 377
+     - 511 to 405
+     - 585 to 434
 
-The chip's hold buffers (four slices and the top) fall from 9,535 to 4,006
-at 1.125 GHz (42%) and from 9,873 to 3,693 at 1.25 GHz (37%), against the
-target of 55%. What remains: the SRAM inputs, whose views ask 50 ps of hold
+The chip's hold buffers (four slices and the top) fall from 9,535 to 3,865
+at 1.125 GHz (40.5%) and from 9,873 to 3,750 at 1.25 GHz (38.0%), against
+the target of 55%. What remains: the SRAM inputs, whose views ask 50 ps of hold
 at every input against about 40 ps of clock-to-Q; the request ports, which
 arrive 2 to 3 ps before the slice's own clock and keep the 15 ps budget
 margin; at the top, the update and response ports, which the top's tree
@@ -622,38 +713,40 @@ top the scan inputs, whose chains the top does not stitch again.
      - 19.865 to 19.864
      - 21.197 to 21.197
      - 129.221 to 129.186
-     - 138.875 to 138.717
+     - 138.875 to 138.718
    * - Clock network
      - 1.512 to 1.527
      - 1.632 to 1.646
-     - 0.834 to 0.892
-     - 0.957 to 1.093
+     - 0.834 to 0.857
+     - 0.957 to 0.968
    * - Registers
      - 2.560 to 2.556
      - 2.870 to 2.845
-     - 1.253 to 1.254
-     - 1.390 to 1.396
+     - 1.253 to 1.255
+     - 1.390 to 1.398
    * - Combinational logic
      - 0.536 to 0.517
      - 0.601 to 0.574
-     - 0.193 to 0.174
-     - 0.229 to 0.189
+     - 0.193 to 0.170
+     - 0.229 to 0.196
    * - Total
      - 24.474 to 24.464
      - 26.301 to 26.262
-     - 131.501 to 131.506
-     - 141.451 to 141.395
+     - 131.501 to 131.468
+     - 141.451 to 141.279
    * - Leakage (within the groups)
-     - 0.5195 to 0.5195
-     - 0.5194 to 0.5193
-     - 0.904 to 0.904
-     - 0.905 to 0.905
+     - 0.51954 to 0.51945
+     - 0.51936 to 0.51935
+     - 0.90447 to 0.90425
+     - 0.90534 to 0.90509
 
-The 1.25 GHz top meets its power target. The 1.125 GHz top is 0.005 mW
-over release 1.2's 131.501 mW: the slices save 0.04 mW, and the top's own
-clock network costs 0.058 mW more (its tree has 125 cells against 87). The
-late-change top reads 131.52 mW, as in release 1.2. Leakage is equal at the
-recorded precision on both levels, not lower.
+Both tops meet their power target, and so do their other revisions
+(``alpm_eco`` 131.484, ``alpm_metal`` 131.468 and ``alpm_eco_metal``
+131.485 mW against 131.52, 131.50 and 131.52 mW; ``alpm_1250_eco``
+141.299, ``alpm_1250_metal`` 141.282 and ``alpm_1250_eco_metal``
+141.302 mW against 141.47, 141.45 and 141.47 mW). Leakage is lower on
+every level, by 0.01 to 0.25 uW. Release 1.2's leakage to five places comes
+from power-only sign-off runs of a rebuild of its commit.
 
 .. list-table:: Clock and slacks, release 1.2 against 1.3
    :header-rows: 1
@@ -670,9 +763,9 @@ recorded precision on both levels, not lower.
      - 177.2 (162.2)
    * - Top's registers, mean arrival at SS (sign-off)
      - 327.8
-     - 319.6
+     - 320.1
      - 345.2
-     - 322.1
+     - 321.2
    * - Slice setup / hold (sign-off, ps)
      - +118.4 / +13.3
      - +53.0 / +8.8
@@ -680,42 +773,40 @@ recorded precision on both levels, not lower.
      - +30.8 / +13.2
    * - Top setup / hold (sign-off, base, ps)
      - +52.1 / +10.4
-     - +60.0 / +10.8
+     - +70.8 / +9.0
      - +32.2 / +10.3
-     - +19.1 / +11.8
+     - +56.2 / +9.3
    * - Flat setup / hold at FF (base, ps)
      - +48.1 / +10.5
-     - +38.2 / +12.2
+     - +38.2 / +9.3
      - +26.9 / +11.0
-     - +23.5 / +11.9
-   * - Clock balance, flat (ps)
+     - +23.5 / +9.6
+   * - Clock balance, flat, SS and FF (ps, every revision)
      - 2.7, 6.5
-     - 1.7 to 3.0
+     - 6.5 to 6.6, 2.4
      - 6.6, 6.0
-     - 1.3 to 3.4
+     - 2.0 to 2.8, 2.6 to 3.0
 
 What failed or went unchecked
 -----------------------------
 
 - The first full run with delay cells broke the slew limit at seven of them
   (above).
-- The 1.25 GHz top's sign-off setup is +19.1 ps, against the 20 ps target,
-  on ``upd_valid`` into the update queue's input clock gate. The top now
-  repairs setup to 25 ps at the tree and global route; its ECO stage first
-  repaired paths under 20 ps to 25 ps (+23.1 ps in the flow, +19.1 ps at
-  sign-off), then paths under 25 ps to 30 ps, which changed three endpoints
-  and left the flow's figure at +23.1 ps and the sign-off's at +19.1 ps.
-  The target is missed after two attempts.
-- The 1.125 GHz top's power is 0.005 mW over release 1.2's, and no top's
-  leakage is lower at the recorded precision (above).
-- The two fixed 1.125 GHz tops fail the sign-off's slew limit at
-  ``spare_g01_nand2_1/A`` (above), and have no sign-off run at this commit.
-  ``alpm_1250_eco``, ``alpm_1250_metal`` and ``alpm_1250_eco_metal`` give
-  SIGNOFF PASS there (runs with ``--record``: 141.415, 141.397 and
-  141.416 mW against release 1.2's 141.47, 141.45 and 141.47 mW; setup
-  +19.1 ps on each).
-- No clean ``make signoff`` and no ``signoff run --release`` ran for this
-  release.
+- The 1.25 GHz top's sign-off setup stood at +19.1 ps, against the 20 ps
+  target, after two attempts at the top's ECO stage (paths under 20 ps
+  repaired to 25 ps, then under 25 ps to 30 ps), which changed three
+  endpoints and left the flow's figure at +23.1 ps. The third attempt went
+  to the cause, the DC clock gate's setup (above), and gives +56.2 ps.
+- On the first rebuilt tops the 1.125 GHz top's power was 0.005 mW over
+  release 1.2's, with the top's clock network 0.058 mW dearer. The
+  clock-gate change brings it to 131.468 mW. Leakage is lower on every
+  level, but only by 0.01 to 0.25 uW (power table above). How it splits
+  between the SRAMs and the standard cells was not read.
+- The two fixed 1.125 GHz tops failed the sign-off's slew limit at
+  ``spare_g01_nand2_1/A`` until the long nets' rule (above).
+- The top's clock tree was not looked into further. On the first rebuilt
+  1.125 GHz top it had 111 buffers (60 of them BUFx4) against release
+  1.2's 72 (2 BUFx4).
 - The recovery stage's power recovery is taken back whole when it ends under
   its margin. Buffers are not removed for that reason.
 - SRAM clocks that arrive early were not tried (above).

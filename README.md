@@ -30,43 +30,44 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
-Release 1.3, area recovery on the slice's hold buffers and the clock trees
-at both grades, is not released yet. Its code stands at commit `62f2717`
-(the flow of `560ec22`, with the tops' power sections taking the slices'
-new power), and `runs/alpm_slice/area_recovery.rst` records the breakdown,
-the causes, the fixes and the results. The table below is from the sign-off
-command's whole runs with `--record` on the working build of that commit
-(`alpm_slice`, `alpm_slice_1250`, `alpm`, `alpm_eco`, `alpm_1250`; their
-figures are in `runs/signoff.csv`) and from the project's steps on the
-working build of `a989ef3`, whose layouts that commit rebuilds with the same
-sign-off figures. Every other figure in this README is still release 1.2's.
+Release 1.3 recovers area on the slice's hold buffers and on the clock
+trees at both grades, in all four revisions, with no RTL change. Its
+layouts are those of commit `d78537b`, and the commit that carries this
+README builds them unchanged. `runs/alpm_slice/area_recovery.rst` records
+the breakdown before and after, the causes, the fixes and the results. The
+figures below come from the sign-off command's whole runs with `--record`
+of all ten configurations on the working build of `d78537b` (SIGNOFF PASS
+on each; figures in `runs/signoff.csv`), and from `make breakdown`, flat
+timing, `make check-budgets` and `make hold-spreads` on the same build. The
+clean `make signoff` of each grade and `signoff run --release` are recorded
+in `runs/make_signoff.rst`.
 
-| Target | 1.125 GHz: release 1.2 | 1.125 GHz: now | 1.25 GHz: release 1.2 | 1.25 GHz: now | Met |
+| Target | 1.125 GHz: release 1.2 | 1.125 GHz: 1.3 | 1.25 GHz: release 1.2 | 1.25 GHz: 1.3 | Met |
 |---|---|---|---|---|---|
 | Slice cell area at most 96% of release 1.2's | 2,634.6 um2 | 2,491.9 um2 (target 2,529) | 2,619.4 um2 | 2,470.5 um2 (target 2,514) | yes |
-| Chip's hold buffers at most 55% of release 1.2's | 9,535 | 4,006 (42%) | 9,873 | 3,693 (37%) | yes |
-| Slice hold buffers (`make breakdown`) | 2,256 | 865 | 2,322 | 829 | |
-| Top power, slices at their new power, no higher | 131.501 mW | 131.506 mW | 141.451 mW | 141.395 mW | no at 1.125 GHz (+0.005 mW) |
-| Late-change and fixed tops' power, no higher (`_eco`; `_metal`; `_eco_metal`) | 131.52; 131.50; 131.52 mW | 131.52 mW; not run; not run | 141.47; 141.45; 141.47 mW | 141.415; 141.397; 141.416 mW | yes where run |
-| Leakage lower (slice; top) | 0.5195; 0.904 mW | 0.5195; 0.904 mW | 0.5194; 0.905 mW | 0.5193; 0.905 mW | no: equal |
+| Chip's hold buffers at most 55% of release 1.2's | 9,535 | 3,865 (40.5%) | 9,873 | 3,750 (38.0%) | yes |
+| Hold buffers: slice; top (`make breakdown`) | 2,256; 511 | 865; 405 | 2,322; 585 | 829; 434 | |
+| Top power, slices at their new power, no higher | 131.501 mW | 131.468 mW | 141.451 mW | 141.279 mW | yes |
+| Late-change and fixed tops' power, no higher (`_eco`; `_metal`; `_eco_metal`) | 131.52; 131.50; 131.52 mW | 131.484; 131.468; 131.485 mW | 141.47; 141.45; 141.47 mW | 141.299; 141.282; 141.302 mW | yes |
+| Leakage lower (slice; top) | 0.51954; 0.90447 mW | 0.51945; 0.90425 mW | 0.51936; 0.90534 mW | 0.51935; 0.90509 mW | yes, by 0.01 to 0.25 uW |
 | Slice insertion at SS at most 174.1 ps (sign-off; views) | 187.9; 182.3 ps | 172.7; 158.0 ps | 191.6; 179.6 ps | 177.2; 162.2 ps | 1.125 GHz yes; 1.25 GHz on the views only (the port's driver adds 13 ps) |
-| 1.25 GHz top's registers no later than 327.9 ps (SS) | 327.8 ps | 319.6 ps | 345.2 ps | 322.1 ps | yes |
-| Setup at least +20 ps at SS: slice; base top; flat | +118.4; +52.1; +48.1 ps | +53.0; +60.0; +38.2 ps | +68.4; +32.2; +26.9 ps | +30.8; +19.1; +23.5 ps | no: `alpm_1250` +19.1 ps |
-| Hold at least 0: slice; base top; flat at FF | +13.3; +10.4; +10.5 ps | +8.8; +10.8; +12.2 ps | +12.0; +10.3; +11.0 ps | +13.2; +11.8; +11.9 ps | yes |
-| Clock balance within 10 ps, flat | 2.7, 6.5 ps | 1.7 to 3.0 ps | 6.6, 6.0 ps | 1.3 to 3.4 ps | yes |
+| 1.25 GHz top's registers no later than 327.9 ps (SS) | 327.8 ps | 320.1 ps | 345.2 ps | 321.2 ps | yes |
+| Setup at least +20 ps at SS: slice; base top; flat | +118.4; +52.1; +48.1 ps | +53.0; +70.8; +38.2 ps | +68.4; +32.2; +26.9 ps | +30.8; +56.2; +23.5 ps | yes |
+| Hold at least 0: slice; base top; flat at FF | +13.3; +10.4; +10.5 ps | +8.8; +9.0; +9.3 ps | +12.0; +10.3; +11.0 ps | +13.2; +9.3; +9.6 ps | yes |
+| Clock balance within 10 ps, flat (SS, FF) | 2.7, 6.5 ps | 6.5, 2.4 ps | 6.6, 6.0 ps | 2.0, 3.0 ps | yes |
 | Slice utilization 52% +/- 1 | 52.4% | 51.4% | 52.3% | 51.3% | yes |
 | IR drop: slice 2.0%; top 1.0% | 0.27%; 0.51% | 0.28%; 0.51% | 0.29%; 0.55% | 0.27%; 0.55% | yes |
-| Late change: commit term at least 60 ps (flat) | +145.7 ps | +142.2 ps | +92.7 ps | +70.5 ps | yes |
+| Late change: commit term at least 60 ps (flat) | +145.7 ps | +112.9 ps | +92.7 ps | +85.8 ps | yes |
 
-Sign-off verdicts at `62f2717`, runs with `--record` on its working
-build: SIGNOFF PASS for `alpm_slice`, `alpm_slice_1250`, `alpm`,
-`alpm_eco`, `alpm_1250`, `alpm_1250_eco`, `alpm_1250_metal` and
-`alpm_1250_eco_metal` (setup +19.1 ps on each 1.25 GHz top, under the
-20 ps target, though within the sign-off's own limits). Not run at that
-commit: `alpm_metal` and `alpm_eco_metal`, whose electrical check failed on
-the same layouts in an earlier run (345.4 ps of slew at
-`spare_g01_nand2_1/A` against 320 ps). No clean `make signoff` and no
-`signoff run --release` ran for release 1.3.
+Every target of the release is met. The slice insertion at 1.25 GHz meets
+174.1 ps on the views' measure, on which release 1.1's figure was taken,
+and not on the sign-off's, which counts the clock port's driver. The
+changes that took the last targets were these. The top's repairs no longer
+use the DC clock gates, whose enable setup is about 30 ps longer, which
+took the 1.25 GHz top from +19.1 to +56.2 ps and the 1.125 GHz top's power
+under release 1.2's. The write-error fix routes its nets longer than
+100 um at double spacing, which cured a slew miss at the sign-off on the
+fixed 1.125 GHz tops (345.4 ps against 320 ps before).
 
 Release 1.2 is commit `13cdfd1` on `main`: both speed grades, each in
 four revisions, with spare cells at both levels and the write-error fix in
@@ -76,8 +77,9 @@ every project step passed, and the sign-off command gave SIGNOFF PASS for
 all ten configurations (`alpm_slice`, `alpm`, `alpm_eco`, `alpm_metal`,
 `alpm_eco_metal` and the same with `_1250`). `signoff run --release` gave
 SIGNOFF PASS for all ten on the working build at the same commit, whose
-layouts the clean runs rebuilt byte for byte (`runs/make_signoff.rst`). The
-commits after `13cdfd1` change only this README and the records in `runs/`.
+layouts the clean runs rebuilt byte for byte (`runs/make_signoff.rst`).
+Release 1.2's records followed in commits that changed only this README and
+`runs/`.
 
 Release 1.1 is commit `4fa4780`: both grades in two revisions, without
 spares. Release 1.0.1 is commit `7f1b6af` and release 1.0 commit `4420496`,
@@ -86,54 +88,54 @@ the 1.125 GHz grade alone. All were signed off the same way
 
 ## Targets and results
 
-Figures are of the layouts that release 1.2 builds, from the sign-off
-command's whole runs (their figures are recorded in `runs/signoff.csv`, and
-the clean runs' record checks found them equal), flat timing of the same
-layouts (`make flat-timing-check`, `-eco` and `-metal`, each with `GRADE=`)
-and the testbench. Figures that rest on the SRAMs' typical-only timing and
-power views are estimates. Records: `runs/README.rst`.
+Figures are of release 1.3's layouts, from the sign-off command's whole
+runs on the working build of `d78537b` (their figures are recorded in
+`runs/signoff.csv`), flat timing of the same layouts (`make
+flat-timing-check`, `-eco` and `-metal`, each with `GRADE=`) and the
+testbench. Figures that rest on the SRAMs' typical-only timing and power
+views are estimates. Records: `runs/README.rst`.
 
 ### 1.125 GHz grade
 
 | Target (specification) | `alpm_slice` | `alpm` (base) | `alpm_eco` (late change) | `alpm_metal` (base, fix) | `alpm_eco_metal` (late change, fix) | Met |
 |---|---|---|---|---|---|---|
-| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +118.4 ps | +52.1 ps; flat +48.1 ps | +52.1 ps; flat +48.1 ps | +52.1 ps; flat +47.4 ps | +52.1 ps; flat +47.4 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +13.3 ps (FF) | +10.4 ps (FF); flat +10.5 ps | +10.4 ps; flat +10.5 ps | +10.4 ps; flat +10.5 ps | +10.4 ps; flat +10.5 ps | yes |
-| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,512 ps | flat shift +219.6 ps | +219.6 ps | +160.6 ps | +160.5 ps | yes |
-| Clock balance: slices' and top's registers within 10 ps (flat, SS and FF) | | 2.7, 6.5 ps | 2.6, 6.7 ps | 2.7, 6.5 ps | 2.6, 6.7 ps | yes |
-| Valid inputs keep 60 ps for the late change (commit term, flat) | | +170.6 ps | +145.7 ps | +171.8 ps | +147.3 ps | yes |
+| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +53.0 ps | +70.8 ps; flat +38.2 ps | +70.8 ps; flat +38.2 ps | +70.5 ps; flat +38.2 ps | +70.5 ps; flat +38.2 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +8.8 ps (FF) | +9.0 ps (FF); flat +9.3 ps | +9.0 ps; flat +9.3 ps | +8.9 ps; flat +9.2 ps | +8.8 ps; flat +9.1 ps | yes |
+| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,511 ps | flat shift +213.1 ps | +213.0 ps | +190.3 ps | +189.3 ps | yes |
+| Clock balance: slices' and top's registers within 10 ps (flat, SS and FF) | | 6.5, 2.4 ps | 6.5, 2.4 ps | 6.5, 2.4 ps | 6.6, 2.4 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) | | +155.4 ps | +112.9 ps | +156.3 ps | +111.0 ps | yes |
 | Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
-| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 29 spares, 56 nets | 0 added, 0 moved; 29 spares, 56 nets | yes |
-| Slice utilization 52% +/- 1; die at most 15,900 um2 | 52.4%; 15,533 um2 | | | | | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 27 spares, 54 nets | 0 added, 0 moved; 27 spares, 54 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.4%; 15,533 um2 | | | | | yes |
 | Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um, 10.78 um, 127,987 um2, 5.06% | same | same | same | yes |
 | Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top | 0.27% | 0.51% (estimate) | 0.51% | 0.51% | 0.51% | yes |
+| IR drop: 2.0% slice, 1.0% top | 0.28% | 0.51% (estimate) | 0.51% | 0.51% | 0.51% | yes |
 | DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
 | Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
-| Power on the workload | 24.47 mW | 131.50 mW with the slices | 131.52 mW | 131.50 mW | 131.52 mW | |
-| Cells placed, with spares | 16,496, 4 SRAMs | 8,630, 7 SRAMs | 8,654 | 8,630 | 8,654 | |
+| Power on the workload | 24.46 mW | 131.47 mW with the slices | 131.48 mW | 131.47 mW | 131.49 mW | |
+| Cells placed, with spares | 15,142, 4 SRAMs | 8,586, 7 SRAMs | 8,610 | 8,586 | 8,610 | |
 
 ### 1.25 GHz grade
 
 | Target (specification) | `alpm_slice_1250` | `alpm_1250` (base) | `alpm_1250_eco` (late change) | `alpm_1250_metal` (base, fix) | `alpm_1250_eco_metal` (late change, fix) | Met |
 |---|---|---|---|---|---|---|
-| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +68.4 ps | +32.2 ps; flat +26.9 ps | +32.3 ps; flat +26.9 ps | +31.7 ps; flat +26.5 ps | +31.3 ps; flat +26.1 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +12.0 ps (FF) | +10.3 ps (FF); flat +11.0 ps | +10.3 ps; flat +11.0 ps | +10.3 ps; flat +11.0 ps | +10.4 ps; flat +11.0 ps | yes |
-| Core budgets 40%, 45%, 50% of the period; APB and scan shift as at 1.125 GHz | shift +6,050 ps | flat shift +123.0 ps | +122.9 ps | +120.3 ps | +120.6 ps | yes |
-| Clock balance within 10 ps (flat, SS and FF) | | 6.6, 6.0 ps | 6.6, 6.0 ps | 6.6, 6.0 ps | 6.6, 6.0 ps | yes |
-| Valid inputs keep 60 ps for the late change (commit term, flat) | | +136.9 ps | +92.7 ps | +137.9 ps | +92.9 ps | yes |
+| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +30.8 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +13.2 ps (FF) | +9.3 ps (FF); flat +9.6 ps | +8.6 ps; flat +8.9 ps | +9.6 ps; flat +10.1 ps | +9.0 ps; flat +9.5 ps | yes |
+| Core budgets 40%, 45%, 50% of the period; APB and scan shift as at 1.125 GHz | shift +6,063 ps | flat shift +112.8 ps | +112.8 ps | +88.4 ps | +88.7 ps | yes |
+| Clock balance within 10 ps (flat, SS and FF) | | 2.0, 3.0 ps | 2.0, 3.0 ps | 2.7, 2.6 ps | 2.8, 2.6 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) | | +148.5 ps | +85.8 ps | +148.9 ps | +87.0 ps | yes |
 | Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
-| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 25 spares, 52 nets | 0 added, 0 moved; 25 spares, 52 nets | yes |
-| Slice utilization 52% +/- 1; die at most 15,900 um2 | 52.3%; 15,533 um2 | | | | | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 27 spares, 55 nets | 0 added, 0 moved; 27 spares, 55 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.3%; 15,533 um2 | | | | | yes |
 | Top outline, channels, keep-out as at 1.125 GHz | | same | same | same | same | yes |
 | Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top | 0.29% | 0.55% (estimate) | 0.55% | 0.55% | 0.55% | yes |
+| IR drop: 2.0% slice, 1.0% top | 0.27% | 0.55% (estimate) | 0.55% | 0.55% | 0.55% | yes |
 | DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
 | Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
-| Power on the workload | 26.30 mW | 141.45 mW with the slices | 141.47 mW | 141.45 mW | 141.47 mW | |
-| Cells placed, with spares | 16,526, 4 SRAMs | 9,067, 7 SRAMs | 9,091 | 9,067 | 9,091 | |
+| Power on the workload | 26.26 mW | 141.28 mW with the slices | 141.30 mW | 141.28 mW | 141.30 mW | |
+| Cells placed, with spares | 15,044, 4 SRAMs | 8,925, 7 SRAMs | 8,949 | 8,925 | 8,949 | |
 
 Both grades pass the testbench's twelve runs on the RTL and the netlists of
 every revision, with line coverage of 99 to 100% and mutant scores of 30/30
@@ -144,17 +146,20 @@ cases (`ro_write`), which fail on the RTL without the fix.
 
 ### Spare cells and the fix
 
-| Level | Groups | Spare cells | Reach | Farthest logic cell (1.125 GHz, 1.25 GHz) |
-|---|---|---|---|---|
-| `alpm_slice` | 14 | 266 (2.0% of the logic at placement, 1.6% of the final cells) | 40 um | 37.0 um, 35.1 um |
-| `alpm` (every revision) | 10 | 190 (2.4% and 2.3% of the logic at placement) | 150 um | 143.7 um, 138.8 um |
+| Level | Groups | Spare cells | Reach |
+|---|---|---|---|
+| `alpm_slice` | 14 | 266 (2.0% of the logic at placement, 1.8% of the final cells) | 40 um |
+| `alpm` (every revision) | 10 | 190 (2.4% and 2.3% of the logic at placement) | 150 um |
 
-`make check-spares` finds every planned group whole on every final layout
-of both grades (`runs/alpm/spares.rst`). The fix uses 29 spares at
-1.125 GHz and 25 at 1.25 GHz, where synthesis' own decode of the APB setup
-phase could be tapped. Every fixed top's mask change list names M2 to M5
-and V1 to V4 as changed, and every other layer, M1, V5, M6, V6 and M7
-among them, as unchanged (`runs/alpm/metal_fix.rst`).
+`make check-spares` finds every planned group whole, and every logic cell
+within the reach, on every final layout of both grades
+(`runs/alpm/spares.rst`). The fix uses 27 spares at both grades, and taps
+synthesis' own decode of the APB setup phase at 1.25 GHz. Its nets whose
+pins lie more than 100 um apart are routed at double spacing, and its final
+step fails on any edge slower than 280 ps (`make metal-slew-fault` shows it
+failing). Every fixed top's mask change list names M2 to M5 and V1 to V4 as
+changed, and every other layer, M1, V5, M6, V6 and M7 among them, as
+unchanged (`runs/alpm/metal_fix.rst`).
 
 ### Crosstalk
 
@@ -165,8 +170,8 @@ slews at SS (`make over-slice-slew` on the base tops):
 
 | Grade | Nets over the slices | Worst slew | Slower than the router's own 71.5 ps |
 |---|---|---|---|
-| 1.125 GHz | 821 | 156.1 ps (`u_slice0/bc_line_data[84]`) | 445 |
-| 1.25 GHz | 822 | 167.5 ps (`u_slice2/bc_line_data[110]`) | 442 |
+| 1.125 GHz | 820 | 183.9 ps (`u_slice2/bc_pivot_data[28]`) | 449 |
+| 1.25 GHz | 833 | 176.0 ps (`u_slice2/bc_pivot_data[7]`) | 437 |
 
 The limit is the Liberty's 320 ps, which every net meets.
 
@@ -174,9 +179,19 @@ The limit is the Liberty's 320 ps, which every net meets.
 
 Closed:
 
+- Release 1.3: area recovery at both grades and in all four revisions. The
+  slice's hold repair uses delay cells at global route, with port hold
+  budgets in both modes derived from the top (`make port-budgets`, checked
+  by `make check-budgets`), scan chains stitched again by clock leaf, SRAM
+  clock buffers on a feed of their own and a recovery stage after routing.
+  The slice is 5.4% and 5.7% smaller and the chip has 40.5% and 38.0% of
+  release 1.2's hold buffers. The top's repairs leave out the DC clock
+  gates, and the fix routes its long nets at double spacing. Every target
+  in the table above is met, and all ten configurations give SIGNOFF PASS
+  on the working build of `d78537b`.
 - Release 1.2 (`13cdfd1`): spare cells at both levels of both grades, the
   late change rebuilt on the new bases, and the write-error fix in metal on
-  each revision of each grade, signed off as above.
+  each revision of each grade.
 - Spare cells: 19-cell groups planned after global placement on a grid with
   a stated reach, tied low, dont_touch, the flop plain and off the tree;
   every check and choice by kind leaves them out (the specification,
@@ -191,27 +206,27 @@ Closed:
 - Both grades place every pin from the pin files: left to the pin placer,
   99 of the top's pins moved once the slice had spares, since the top's
   netlist follows the slice's timing views.
-- At 1.125 GHz the top's registers now arrive at 327.8 ps (SS, mean),
-  earlier than release 1.0.1's 342.4 ps, with the slice's own tree at
-  187.9 ps of insertion.
-- `make signoff` runs its four top sign-offs two at a time and states their
-  memory (above); in release 1.1's clean runs, with four top runs side by
+- `make signoff` runs the scan shift and four-state reset simulations on
+  the final netlist of every revision, and its four top sign-offs two at a
+  time (above); in release 1.1's clean runs, with four top runs side by
   side, one was killed for memory.
 - Release 1.1 (`4fa4780`), 1.0.1 (`7f1b6af`) and 1.0 (`4420496`).
 
 Open:
 
-- Release 1.3 (above): the 1.25 GHz top's setup is +19.1 ps against 20;
-  the 1.125 GHz top's power is 0.005 mW over release 1.2's and no leakage
-  is lower; the fixed 1.125 GHz tops break the slew limit at the fix's
-  crossing net; the two fixed 1.125 GHz tops have no sign-off run and no
-  configuration a release verdict at the code's commit; the event counter's clock skew at
-  1.25 GHz was measured, not fixed; SRAM clocks that arrive early were not
-  tried; `make hold-spreads` reads the base top's flat timing only.
-- In release 1.2, at 1.25 GHz the top's registers arrive at 345.2 ps (SS,
-  mean), later than release 1.1's 327.9 ps, and the slice's hold buffers
-  are about a seventh of its cells; release 1.3's flow brings them to
-  322.1 ps and 829 (above).
+- The 1.25 GHz slice's insertion meets release 1.1's 174.1 ps only on the
+  views' measure (162.2 ps), not on the sign-off's (177.2 ps), which counts
+  the clock port's driver.
+- Leakage is lower on every level by 0.01 to 0.25 uW only. How it splits
+  between the SRAMs and the standard cells was not read.
+- The top's scan chains are not stitched again: the top's scan-class hold
+  buffers rose from 78 to 142 (1.125 GHz) and from 53 to 84 (1.25 GHz).
+- The event counter's clock skew at 1.25 GHz was measured, not fixed, and
+  SRAM clocks that arrive early were not tried. `make hold-spreads` reads
+  the base top's flat timing only.
+- `make check-budgets` leaves 0.2 ps of margin on the 1.125 GHz slice's
+  `hz_conflict` budget on the rebuilt top. It passes, but a top that
+  delivers that signal earlier would fail it.
 - Crosstalk is not analyzed: the timing has no delta delays, and the
   router's noise cures are off. Integration gets the SPEF with coupling
   capacitance and the slew of the nets over the slices (above).
@@ -221,9 +236,6 @@ Open:
   final netlists of every level are compared by the sign-off command's own
   `equiv` and `rtl` checks. The fixed revisions have no project equivalence
   run of their own.
-- The fixed revisions have no scan shift or reset simulation of their own.
-  The fix changes only combinational logic on the error register's D input,
-  and no chain or reset net.
 
 The RTL is frozen at commit `a624f9b` (see the specification, section RTL
 freeze). The late change and the write-error fix live in `eco/` as patches
