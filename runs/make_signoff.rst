@@ -1,6 +1,177 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_TOPS_AT_ONCE=2`` and ``make
+signoff GRADE=1250 SIGNOFF_FLAGS=--release SIGNOFF_TOPS_AT_ONCE=1`` ran on
+two fresh clones of commit ``c0f250a`` (release 1.3), each with ``build/``
+an empty folder and the lock beside the checkout, side by side on this
+machine (15 cores, 47 GB), so that no more than three top runs shared it.
+A CI run of the same commit shared the machine for their first six
+minutes.
+The 1.125 GHz grade took 5,641 s (94 minutes, 21:21:53 to 22:55:54 UTC, 2026-12-22), and the 1.25 GHz grade 7,953 s (133 minutes, to 23:34:26 UTC). Each
+built its grade's slice and top from the RTL to GDS, the late change on the
+routed top, the write-error fix in metal on both routed tops with their mask
+change lists, the hand-off views of all four revisions, ran the project's
+own checks and every planted fault, then the sign-off command with
+``--release`` on the slice and on the four tops. Every step of both passed.
+The 1.125 GHz grade (the simulators' own ``exit 0`` lines and the
+floorplan check's pin groups left out)::
+
+    == make gds-slice views-slice
+    == make gds-top
+    == make eco-sources synth-top-hier-eco late-change gds-late-change
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make handoff handoff-check
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=metal
+    handoff-check: 0 of 8 reads failed
+    == make handoff handoff-check REVISION=eco_metal
+    handoff-check: 0 of 8 reads failed
+    == make handoff-compare
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    == make flat-timing-check view-error
+    flat timing: PASS
+    == make check-budgets
+    Hold budgets: PASS
+    == make flat-timing-check-eco
+    flat timing of the late change: PASS
+    == make flat-timing-check-metal
+    flat timing of alpm_metal: PASS
+    == make flat-timing-check-metal REVISION=eco
+    flat timing of alpm_eco_metal: PASS
+    == make check-floorplan CHECK_STAGE=final
+    check_floorplan: all passed
+    == make check-floorplan-top CHECK_TOP_STAGE=final
+    check_floorplan_top: all passed
+    == make check-vt
+    PASS vt: alpm_slice, 14876 cells, LVT 504, RVT 14372, SLVT 0 (0.0%, at most 35%); 266 spare cells apart
+    PASS vt: alpm, 8396 cells, LVT 565, RVT 7831, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco, 8420 cells, LVT 572, RVT 7848, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_metal, 8396 cells, LVT 565, RVT 7831, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco_metal, 8420 cells, LVT 572, RVT 7848, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    == make check-pins
+    PASS pins: alpm_slice, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make check-spares
+    PASS spares: alpm_slice, 14 groups whole, every logic cell within 40 um
+    PASS spares: alpm, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_metal, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco_metal, 10 groups whole, every logic cell within 150 um
+    == make scan-sim-slice scan-sim-top scan-sim-top-eco scan-sim-top-metal scan-sim-top-eco-metal
+    SCAN PASS 4 chains, 3743 flip-flops, 3999 bits checked at each scan_out
+    SCAN PASS 20 chains, 16442 flip-flops, 16698 bits checked at each scan_out
+    SCAN PASS 20 chains, 16443 flip-flops, 16699 bits checked at each scan_out
+    SCAN PASS 20 chains, 16442 flip-flops, 16698 bits checked at each scan_out
+    SCAN PASS 20 chains, 16443 flip-flops, 16699 bits checked at each scan_out
+    == make reset-sim reset-sim-final
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS 4 runs, no control output unknown after reset
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS 5 final netlists, no control output unknown after reset
+    == make equiv-slice equiv-top-eco
+    EQUIV PASS alpm_slice after global placement equals its RTL (3 s)
+    EQUIV PASS alpm after the late change equals its patched RTL (3 s)
+    == make bench-eco
+    12 passed, 0 failed
+    == make bench-metal
+    13 passed, 0 failed
+    == make bench-metal REVISION=eco
+    13 passed, 0 failed
+    == make faults
+    check_floorplan_top failed the moved slice, as it must
+    check_floorplan_top failed the inverted chain, as it must
+    SCAN PASS the testbench finds the cut chain
+    RESET PASS the testbench finds the missing reset term
+    EQUIV PASS the changed gate is found (10 s)
+    EQUIV PASS the changed decision gate is found (61 s)
+    handoff-check failed the unresolved copy, as it must
+    handoff-check failed the missing_pin copy, as it must
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 1 of 13 views differ
+    handoff-compare failed the moved pin, as it must
+    check-vt failed the slice in SLVT only, as it must
+    check-pins failed the moved pin, as it must
+    check-spares failed the slice without spare_g03, as it must
+    check_budgets failed the raised line data budget, as it must
+    metal slew fault: caught
+    == signoff run signoff/alpm_slice.toml -j 8 --release
+    SIGNOFF PASS alpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_eco_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-tops: 0 of 4 runs failed
+    signoff: 0 step(s) failed
+
+The 1.25 GHz grade gave the same lines with these figures::
+
+    == make check-vt
+    PASS vt: alpm_slice_1250, 14778 cells, LVT 757, RVT 14021, SLVT 0 (0.0%, at most 35%); 266 spare cells apart
+    PASS vt: alpm_1250, 8735 cells, LVT 1132, RVT 7603, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_eco, 8759 cells, LVT 1139, RVT 7620, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_metal, 8735 cells, LVT 1132, RVT 7603, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_1250_eco_metal, 8759 cells, LVT 1139, RVT 7620, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    == make check-pins
+    PASS pins: alpm_slice_1250, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm_1250, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_1250_eco_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make check-spares
+    PASS spares: alpm_slice_1250, 14 groups whole, every logic cell within 40 um
+    PASS spares: alpm_1250, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_eco, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_metal, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_1250_eco_metal, 10 groups whole, every logic cell within 150 um
+    == make faults
+    EQUIV PASS the changed gate is found (12 s)
+    EQUIV PASS the changed decision gate is found (66 s)
+    metal slew fault: caught
+    == signoff run signoff/alpm_slice_1250.toml -j 8 --release
+    SIGNOFF PASS alpm_slice_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make signoff-tops
+    SIGNOFF PASS alpm_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS alpm_1250_eco_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff-tops: 0 of 4 runs failed
+    signoff: 0 step(s) failed
+
+Every final DEF of both clones, slices and tops of all four revisions, was
+byte for byte the one of the working build of ``d78537b``, whose whole
+sign-off runs with ``--record`` had written ``runs/signoff.csv``. Since the
+runs were made with ``--release`` and the lock beside, each is also the
+release verdict of its configuration: the lock check passed in all ten, the
+``levels`` check of each top found its slice's release run passing on the
+same GDS and RTL (each grade's slice run had ended before its first top
+run began), the frozen check of each late change and fixed top passed, and
+each record check found the figures of ``runs/signoff.csv`` again. The
+release runs sit in each clone's own sign-off folders, which no other run
+used. Two 1.125 GHz top runs and one 1.25 GHz top run shared the machine at
+most.
+
 Release 1.2
 -----------
 

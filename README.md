@@ -30,17 +30,22 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
-Release 1.3 recovers area on the slice's hold buffers and on the clock
-trees at both grades, in all four revisions, with no RTL change. Its
-layouts are those of commit `d78537b`, and the commit that carries this
-README builds them unchanged. `runs/alpm_slice/area_recovery.rst` records
+Release 1.3 is commit `c0f250a` on `main`. It recovers area on the
+slice's hold buffers and on the clock trees at both grades, in all four
+revisions, with no RTL change. `make signoff SIGNOFF_FLAGS=--release` ran
+for each grade on fresh clones of it, side by side with the lock beside
+the checkouts, in 94 and 133 minutes. Every project step passed, and the
+sign-off command gave SIGNOFF PASS with `--release` for all ten
+configurations (`alpm_slice`, `alpm`, `alpm_eco`, `alpm_metal`,
+`alpm_eco_metal` and the same with `_1250`), with the lock, levels, frozen
+and record checks passing (`runs/make_signoff.rst`). The clean runs
+rebuilt the layouts of commit `d78537b` byte for byte, and the commit after
+`c0f250a` changes only this README and that record. `runs/alpm_slice/area_recovery.rst` records
 the breakdown before and after, the causes, the fixes and the results. The
 figures below come from the sign-off command's whole runs with `--record`
 of all ten configurations on the working build of `d78537b` (SIGNOFF PASS
 on each; figures in `runs/signoff.csv`), and from `make breakdown`, flat
-timing, `make check-budgets` and `make hold-spreads` on the same build. The
-clean `make signoff` of each grade and `signoff run --release` are recorded
-in `runs/make_signoff.rst`.
+timing, `make check-budgets` and `make hold-spreads` on the same build.
 
 | Target | 1.125 GHz: release 1.2 | 1.125 GHz: 1.3 | 1.25 GHz: release 1.2 | 1.25 GHz: 1.3 | Met |
 |---|---|---|---|---|---|
