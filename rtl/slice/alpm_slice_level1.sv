@@ -42,21 +42,20 @@ module alpm_slice_level1 (
 );
 
   // Pending line write
-  logic         pending_valid;
+  // The write waits for its own slot's bubble, which reaches R4 three cycles after
+  // the load. A bubble of an earlier slot passes without writing.
   logic [7:0]   pending_addr;
   logic [127:0] pending_data;
   logic         pending_load;
+  logic [2:0]   pending_due;
 
   assign pending_load = line_we && line_mem == 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pending_valid <= 1'b0;
-    end else if (pending_load) begin
-      pending_valid <= 1'b1;
-    end else if (r4_slot) begin
-      pending_valid <= 1'b0;
-    end
+    if (!reset_n)
+      pending_due <= '0;
+    else
+      pending_due <= {pending_due[1:0], pending_load};
   end
 
   always_ff @(posedge clk) begin
@@ -67,7 +66,7 @@ module alpm_slice_level1 (
   end
 
   // L1 read or write, the write when the slot is in R4
-  assign memory_write = r4_slot && pending_valid;
+  assign memory_write = r4_slot && pending_due[2];
   assign memory_enable = r4_found || memory_write;
   assign memory_addr = r4_slot ? pending_addr : r4_version;
   assign memory_wdata = pending_data;

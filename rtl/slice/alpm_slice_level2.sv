@@ -43,21 +43,20 @@ module alpm_slice_level2 (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     // Pending line write
-    logic         pending_valid;
+    // The write waits for its own slot's bubble, which reaches R7 six cycles after
+    // the load. A bubble of an earlier slot passes without writing.
     logic [7:0]   pending_addr;
     logic [127:0] pending_data;
     logic         pending_load;
+    logic [5:0]   pending_due;
 
     assign pending_load = line_we && line_mem == 2'(bank + 1);
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        pending_valid <= 1'b0;
-      end else if (pending_load) begin
-        pending_valid <= 1'b1;
-      end else if (r7_slot) begin
-        pending_valid <= 1'b0;
-      end
+      if (!reset_n)
+        pending_due <= '0;
+      else
+        pending_due <= {pending_due[4:0], pending_load};
     end
 
     always_ff @(posedge clk) begin
@@ -68,7 +67,7 @@ module alpm_slice_level2 (
     end
 
     // Bank read or write, the write when the slot is in R7
-    assign memory_write[bank] = r7_slot && pending_valid;
+    assign memory_write[bank] = r7_slot && pending_due[5];
     assign memory_enable[bank] = (r7_child && r7_node[8] == 1'(bank)) || memory_write[bank];
     assign memory_addr[bank] = r7_slot ? pending_addr : r7_node[7:0];
     assign memory_wdata[bank] = pending_data;

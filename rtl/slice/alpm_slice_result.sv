@@ -32,21 +32,20 @@ module alpm_slice_result (
 );
 
   // Pending line write
-  logic        pending_valid;
+  // The write waits for its own slot's bubble, which reaches R10 nine cycles after
+  // the load. A bubble of an earlier slot passes without writing.
   logic [7:0]  pending_addr;
   logic [63:0] pending_data;
   logic        pending_load;
+  logic [8:0]  pending_due;
 
   assign pending_load = line_we && line_mem == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pending_valid <= 1'b0;
-    end else if (pending_load) begin
-      pending_valid <= 1'b1;
-    end else if (r10_slot) begin
-      pending_valid <= 1'b0;
-    end
+    if (!reset_n)
+      pending_due <= '0;
+    else
+      pending_due <= {pending_due[7:0], pending_load};
   end
 
   always_ff @(posedge clk) begin
@@ -57,7 +56,7 @@ module alpm_slice_result (
   end
 
   // Leaf read or write, the write when the slot is in R10
-  assign memory_write = r10_slot && pending_valid;
+  assign memory_write = r10_slot && pending_due[8];
   assign memory_enable = r10_hit || memory_write;
   assign memory_addr = r10_slot ? pending_addr : r10_leaf[9:2];
   assign memory_wdata = pending_data;

@@ -267,7 +267,6 @@ module alpm (
 
   // Engine
   logic         engine_enable;
-  logic         master_owned;
   logic         master_read;
   logic         master_write;
   logic [2:0]   master_mem;
@@ -290,7 +289,6 @@ module alpm (
     .head_valid           (head_valid),
     .head_word            (head_word),
     .pop                  (pop),
-    .master_owned         (master_owned),
     .master_read          (master_read),
     .master_write         (master_write),
     .master_mem           (master_mem),
@@ -338,7 +336,6 @@ module alpm (
 
   alpm_master u_master (
     .clk           (clk),
-    .engine_owned  (master_owned),
     .engine_read   (master_read),
     .engine_write  (master_write),
     .engine_mem    (master_mem),

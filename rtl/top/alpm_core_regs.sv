@@ -86,12 +86,22 @@ module alpm_core_regs (
 
   logic [COUNTERS-1:0] count_event;
   logic [31:0]         counter [COUNTERS];
+  logic                capture_live;
+
+  // The capture registers hold their reset value at the first edge out of reset, which is no
+  // cycle at the pins, so idle cycles are counted from the next edge on.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      capture_live <= 1'b0;
+    else
+      capture_live <= 1'b1;
+  end
 
   assign count_event[LINE_WRITES] = line_issued;
   assign count_event[COMMITS] = commit_issued;
   assign count_event[HOLDS] = hold;
   assign count_event[FENCES] = fence_done;
-  assign count_event[IDLE_CYCLES] = ~|valid_captured;
+  assign count_event[IDLE_CYCLES] = capture_live & ~|valid_captured;
   assign count_event[LOOKUPS +: 4] = valid_captured & ~slot_captured;
   assign count_event[PROTO_ERRS +: 4] = valid_captured & slot_captured;
 
@@ -130,7 +140,7 @@ module alpm_core_regs (
   logic [127:0] debug_data;
   logic         debug_clk;
 
-  assign debug_request = debug_pending & ~debug_read;
+  assign debug_request = debug_pending & ~debug_read & request_sync;
   assign debug_mem = debug_select[10:8];
   assign debug_addr = debug_select[7:0];
 
@@ -143,7 +153,7 @@ module alpm_core_regs (
       if (debug_start) begin
         debug_select <= request_wdata[10:0];
         debug_pending <= 1'b1;
-      end else if (debug_read) begin
+      end else if (debug_read | ~request_sync) begin
         debug_pending <= 1'b0;
       end
       debug_read <= debug_grant;
@@ -195,18 +205,20 @@ module alpm_core_regs (
   end
 
   // Response
-  // In reset the acknowledge follows the request, so a request raised before or during the
-  // reset is answered with an error and never performed afterwards.
+  // In reset a request is answered at once with an error and never performed afterwards. The
+  // response is loaded only while the acknowledge is low, because the APB side samples it after
+  // seeing the acknowledge, so one raised before the reset stays until its request falls. A debug
+  // read whose request has fallen, cut by an APB reset, raises no acknowledge.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n && !acknowledge) begin
       acknowledge <= request_sync;
       response_data <= '0;
       response_error <= 1'b1;
-    end else if (access_start && !debug_start) begin
+    end else if (reset_n && access_start && !debug_start) begin
       acknowledge <= 1'b1;
       response_data <= read_data;
       response_error <= 1'b0;
-    end else if (debug_read) begin
+    end else if (reset_n && debug_read && request_sync) begin
       acknowledge <= 1'b1;
       response_data <= '0;
       response_error <= 1'b0;

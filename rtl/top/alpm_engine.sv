@@ -13,7 +13,6 @@ module alpm_engine (
   input  logic [63:0]  head_word,
   output logic         pop,
 
-  output logic         master_owned,
   output logic         master_read,
   output logic         master_write,
   output logic [2:0]   master_mem,
@@ -58,9 +57,9 @@ module alpm_engine (
   localparam logic [1:0] MEM_LEAF = 2'd3;
   localparam logic [2:0] MEM_PIVOT = 3'd4;
 
-  // States with bit 3 set are the only ones that use the master port, so the debug read
-  // arbitrates on one register bit. MLINE_HIGH and PIVOT_WRITE, the two that write payload
-  // words, differ only in bit 0, which keeps the select of the 128-bit write data short.
+  // States with bit 3 set are the ones that can use the master port. MLINE_HIGH and
+  // PIVOT_WRITE, the two that write payload words, differ only in bit 0, which keeps the select
+  // of the 128-bit write data short.
   typedef enum logic [3:0] {
     IDLE = 4'd0,
     MLINE_LOW = 4'd1,
@@ -175,7 +174,6 @@ module alpm_engine (
     endcase
   end
 
-  assign master_owned = state[3];
   assign master_wdata = (state[3:1] == 3'b100) ? {head_word, stage_low} : staged_line;
   assign line_stage = (state == BUILD);
   assign line_mem = write_mem;

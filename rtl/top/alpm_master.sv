@@ -2,7 +2,6 @@
 module alpm_master (
   input  logic         clk,
 
-  input  logic         engine_owned,
   input  logic         engine_read,
   input  logic         engine_write,
   input  logic [2:0]   engine_mem,
@@ -24,17 +23,19 @@ module alpm_master (
   localparam logic [2:0] MEM_PIVOT = 3'd4;
 
   // Port arbitration
-  // The debug read takes the port only while the engine is in a state that uses no memory at
-  // all, so one read-data select serves both and the select comes from a register.
+  // The debug read takes the port in any cycle in which the engine makes no access, waiting
+  // states included, so one read-data select serves both.
+  logic       engine_access;
   logic       access;
   logic [2:0] select_mem;
   logic [7:0] select_addr;
   logic [2:0] read_mem;
 
-  assign debug_grant = debug_request & ~engine_owned;
-  assign access = engine_read | engine_write | debug_grant;
-  assign select_mem = engine_owned ? engine_mem : debug_mem;
-  assign select_addr = engine_owned ? engine_addr : debug_addr;
+  assign engine_access = engine_read | engine_write;
+  assign debug_grant = debug_request & ~engine_access;
+  assign access = engine_access | debug_grant;
+  assign select_mem = engine_access ? engine_mem : debug_mem;
+  assign select_addr = engine_access ? engine_addr : debug_addr;
 
   always_ff @(posedge clk) begin
     if (engine_read | debug_grant)

@@ -1,9 +1,10 @@
 // Reserved-slot decision, pending bundle and broadcast registers.
 // The engine stages at most one line write and one commit here, and the staged registers drive
 // the slices' bc_* and hz_tag inputs directly. In a cycle in which all four pipes present a
-// slot, the line write issues unless a slice reports a lookup in flight with its version, and
-// the commit issues unless it waits behind that line write. Only the slot strobes, the valid
-// inputs and hz_conflict arrive late, so every other term of the decision comes from a register.
+// slot, the line write issues unless a slice reports a lookup in flight with its version or the
+// previous write to the same memory has not yet landed, and the commit issues unless it waits
+// behind that line write. Only the slot strobes, the valid inputs and hz_conflict arrive late, so
+// every other term of the decision comes from a register.
 module alpm_slot_decision (
   input  logic         clk,
   input  logic         reset_n,
@@ -55,6 +56,7 @@ module alpm_slot_decision (
   logic line_settled;
   logic line_first;
   logic line_go;
+  logic line_busy;
   logic line_ahead;
   logic commit_go;
   logic slot_ok;
@@ -62,7 +64,7 @@ module alpm_slot_decision (
   logic issue_line;
   logic issue_commit;
 
-  assign line_go = line_armed & ~bc_line_we;
+  assign line_go = line_armed & ~bc_line_we & ~line_busy;
   assign line_ahead = line_first & line_pending;
   assign commit_go = commit_pending & ~bc_pivot_we & ~(line_ahead & ~line_go);
 
@@ -104,6 +106,28 @@ module alpm_slot_decision (
       line_armed <= line_pending & line_settled & ~line_load & ~bc_line_we;
     end
   end
+
+  // Write spacing by memory
+  // A slice keeps one write for each memory beside the SRAM, loaded at the end of the write's
+  // cycle 2 and written as its own bubble passes at the end of cycle 5 (L1), 8 (L2) or 11
+  // (leaves). A later write to the same memory therefore issues no sooner than 3, 6 or 9 cycles
+  // after the earlier one, so that it never replaces a write that has not landed.
+  localparam logic [3:0][2:0] LAND_WAIT = {3'd7, 3'd4, 3'd4, 3'd1};
+
+  logic [3:0][2:0] land_wait;
+
+  always_ff @(posedge clk) begin
+    for (int memory = 0; memory < 4; memory++) begin
+      if (!reset_n)
+        land_wait[memory] <= '0;
+      else if (bc_line_we && bc_line_mem == 2'(memory))
+        land_wait[memory] <= LAND_WAIT[memory];
+      else if (land_wait[memory] != 3'd0)
+        land_wait[memory] <= land_wait[memory] - 3'd1;
+    end
+  end
+
+  assign line_busy = land_wait[bc_line_mem] != 3'd0;
 
   // Pending commit and order
   always_ff @(posedge clk) begin
