@@ -16,7 +16,7 @@
      .valid_captured (valid_captured),
      .slot_captured  (slot_captured),
      .hold           (hold),
-@@ -353,6 +355,7 @@
+@@ -350,6 +352,7 @@
  
    // Registers
    logic        ctrl_enable;
@@ -24,7 +24,7 @@
    logic        request;
    logic [4:0]  request_word;
    logic        request_write;
-@@ -367,6 +370,8 @@
+@@ -364,6 +367,8 @@
      .scan_en              (scan_en),
      .ctrl_enable          (ctrl_enable),
      .engine_enable        (engine_enable),
@@ -33,7 +33,7 @@
      .request              (request),
      .request_word         (request_word),
      .request_write        (request_write),
-@@ -406,6 +411,7 @@
+@@ -403,6 +408,7 @@
      .apb_pready     (apb_pready),
      .apb_pslverr    (apb_pslverr),
      .ctrl_enable    (ctrl_enable),
@@ -101,7 +101,7 @@
    logic debug_read;
 --- a/rtl/top/alpm_slot_decision.sv
 +++ b/rtl/top/alpm_slot_decision.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
    input  logic [3:0]   lookup_valid,
    input  logic [3:0]   lookup_slot,
    input  logic [3:0]   hz_conflict,
@@ -109,7 +109,7 @@
    output logic [3:0]   valid_captured,
    output logic [3:0]   slot_captured,
    output logic         hold,
-@@ -59,6 +60,7 @@
+@@ -61,6 +62,7 @@
    logic commit_go;
    logic slot_ok;
    logic conflict;
@@ -117,7 +117,7 @@
    logic issue_line;
    logic issue_commit;
  
-@@ -69,7 +71,11 @@
+@@ -71,7 +73,11 @@
    assign slot_ok = &(lookup_slot & ~lookup_valid);
    assign conflict = |hz_conflict;
    assign issue_line = slot_ok & line_go & ~conflict;
