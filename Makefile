@@ -115,10 +115,10 @@ SIGNOFF_STEPS := \
   "$(MAKE) eco-sources synth-top-hier-eco late-change gds-late-change" \
   "$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes" \
   "$(MAKE) metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco" \
-  "$(MAKE) handoff handoff-check" \
-  "$(MAKE) handoff handoff-check REVISION=eco" \
-  "$(MAKE) handoff handoff-check REVISION=metal" \
-  "$(MAKE) handoff handoff-check REVISION=eco_metal" \
+  "$(MAKE) handoff handoff-check keepout-check" \
+  "$(MAKE) handoff handoff-check keepout-check REVISION=eco" \
+  "$(MAKE) handoff handoff-check keepout-check REVISION=metal" \
+  "$(MAKE) handoff handoff-check keepout-check REVISION=eco_metal" \
   "$(MAKE) handoff-compare" \
   "$(MAKE) flat-timing-check view-error" \
   "$(MAKE) check-budgets" \
@@ -177,7 +177,7 @@ faults:
 	$(MAKE) check-floorplan-top-fault CHECK_TOP_STAGE=final
 	$(MAKE) scan-sim-fault reset-sim-fault
 	$(MAKE) equiv-slice-fault equiv-top-eco-fault
-	$(MAKE) handoff-check-fault handoff-compare-fault
+	$(MAKE) handoff-check-fault handoff-compare-fault keepout-check-fault
 	$(MAKE) check-vt-fault
 	$(MAKE) check-pins-fault
 	$(MAKE) check-spares-fault

@@ -67,7 +67,7 @@ HALFWAY_MESSAGE := Warning 1010: No common period was found between clocks clk a
 .SECONDARY: $(foreach mode,func shift,$(BASE_WORK)/alpm_slice_$(mode)_sdc.sum $(BASE_WORK)/alpm_slice_$(mode).slack \
   $(HANDOFF_WORK)/alpm_$(mode)_sdc.sum $(HANDOFF_WORK)/alpm_$(mode).slack)
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-compare handoff-compare-fault
+.PHONY: handoff handoff-check handoff-check-fault handoff-compare handoff-compare-fault keepout-check keepout-check-fault
 
 handoff: $(HANDOFF_OUT)/SHA256SUMS
 	ls -l $(HANDOFF_SLICE) $(HANDOFF_TOP)
@@ -225,6 +225,21 @@ handoff-check-fault: $(BASE_SLICE)/alpm_slice_func.sdc $(BASE_WORK)/alpm_slice_f
 	  sed -n '/^Handoff check: hand-off files/,$$p' $$log | grep -E '^(Warning|Error)' | head -n 3; \
 	  echo "handoff-check failed the $$fault copy, as it must"; \
 	done
+
+# Keep-out view of the revision against its top's final DEF. The fault is a
+# copy with one more entry, an M6 obstruction on the keep-out's rectangle.
+KEEPOUT_FAULT := $(HANDOFF_WORK)/keepout_fault
+
+keepout-check: $(HANDOFF_TOP)/alpm_keepout.def
+	$(PYTHON) flow/check_keepout.py $< --final-def $(HANDOFF_TOP_BUILD)/final.def
+
+keepout-check-fault: $(HANDOFF_TOP)/alpm_keepout.def
+	mkdir -p $(KEEPOUT_FAULT)
+	awk '/^BLOCKAGES / { $$2 += 1 } /- LAYER M4 RECT/ { print; sub(/M4/, "M6") } { print }' $< > $(KEEPOUT_FAULT)/alpm_keepout.def
+	diff $< $(KEEPOUT_FAULT)/alpm_keepout.def || true
+	@if $(PYTHON) flow/check_keepout.py $(KEEPOUT_FAULT)/alpm_keepout.def --final-def $(HANDOFF_TOP_BUILD)/final.def; then \
+	  echo "keepout-check passed a view with an M6 entry"; exit 1; \
+	else echo "keepout-check failed the view with an M6 entry, as it must"; fi
 
 # Comparison of the two revisions
 # $(call compare_views,DIR,DIR): the views that the revisions share, byte for byte

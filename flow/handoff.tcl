@@ -49,14 +49,28 @@ close $file
 puts "Handoff: [llength $pins] pins in $out_dir/${design}_pins.csv"
 
 # Keep-out view
-# The die outline with every placement blockage and routing obstruction of the
-# level, in DEF and in the level's own coordinates. Only a level with a keep-out
-# asks for it, and then it must find one.
+# The die outline with the keep-out's placement blockage and its M1 to M4
+# obstructions, in DEF and in the level's own coordinates. Other obstructions
+# of the level, such as the top's M6 and M7 over the APB block, are the
+# layout's own and stay out of the view. Only a level with a keep-out asks
+# for it, and then it must find one.
 if {[info exists ::env(KEEPOUT)]} {
-  set blockages [$block getBlockages]
-  set obstructions [$block getObstructions]
-  if {![llength $blockages] || ![llength $obstructions]} {
-    puts "Error: $design has [llength $blockages] placement blockages and [llength $obstructions] obstructions, no keep-out"
+  set blockages [lmap blockage [$block getBlockages] { if {[$blockage isSoft]} continue else { set blockage } }]
+  if {[llength $blockages] != 1} {
+    puts "Error: $design has [llength $blockages] hard placement blockages, not one keep-out"
+    exit 1
+  }
+  set keepout [[lindex $blockages 0] getBBox]
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[lsearch {M1 M2 M3 M4} [[$box getTechLayer] getName]] < 0} continue
+    if {[$box xMin] != [$keepout xMin] || [$box yMin] != [$keepout yMin] ||
+        [$box xMax] != [$keepout xMax] || [$box yMax] != [$keepout yMax]} continue
+    lappend obstructions $obstruction
+  }
+  if {[llength $obstructions] != 4} {
+    puts "Error: $design has [llength $obstructions] obstructions on M1 to M4 over its keep-out, not four"
     exit 1
   }
   set file [open $out_dir/${design}_keepout.def w]
@@ -66,11 +80,8 @@ if {[info exists ::env(KEEPOUT)]} {
   puts $file "DESIGN $design ;"
   puts $file "UNITS DISTANCE MICRONS [$block getDefUnits] ;"
   puts $file "DIEAREA ( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] ) ;"
-  puts $file "BLOCKAGES [expr {[llength $blockages] + [llength $obstructions]}] ;"
-  foreach blockage $blockages {
-    set box [$blockage getBBox]
-    puts $file "  - PLACEMENT RECT ( [$box xMin] [$box yMin] ) ( [$box xMax] [$box yMax] ) ;"
-  }
+  puts $file "BLOCKAGES 5 ;"
+  puts $file "  - PLACEMENT RECT ( [$keepout xMin] [$keepout yMin] ) ( [$keepout xMax] [$keepout yMax] ) ;"
   foreach obstruction $obstructions {
     set box [$obstruction getBBox]
     puts $file "  - LAYER [[$box getTechLayer] getName] RECT ( [$box xMin] [$box yMin] ) ( [$box xMax] [$box yMax] ) ;"
@@ -78,10 +89,7 @@ if {[info exists ::env(KEEPOUT)]} {
   puts $file "END BLOCKAGES"
   puts $file "END DESIGN"
   close $file
-  foreach obstruction $obstructions {
-    set box [$obstruction getBBox]
-    puts [format "Handoff: keep-out on %s from (%.3f %.3f) to (%.3f %.3f) um" [[$box getTechLayer] getName] \
-      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-  puts "Handoff: [llength $blockages] placement blockages and [llength $obstructions] obstructions in $out_dir/${design}_keepout.def"
+  puts [format "Handoff: keep-out from (%.3f %.3f) to (%.3f %.3f) um, placement and M1 to M4, in %s" \
+    [microns [$keepout xMin]] [microns [$keepout yMin]] [microns [$keepout xMax]] [microns [$keepout yMax]] \
+    $out_dir/${design}_keepout.def]
 }
