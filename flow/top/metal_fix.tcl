@@ -347,6 +347,60 @@ gate aoi21 metal_error_keep [dict create A1 metal_core_ready A2 $not_state0 B $o
 set error_next [gate oai21 metal_error_next {A1 metal_id_write_miss A2 metal_idle_busy B metal_error_keep}]
 rewire [$error_reg findITerm D] $error_next
 
+# Drive strength by reach
+# Within a group, the strong cell of a kind drives the net that reaches
+# farthest. On tops rebuilt with the mended RTL, the writable term came from
+# a NOR2xp33 and ran to the next group, with 307.7 and 401.7 ps of slew at
+# its load, while the group's NOR2x1 drove a net within the group.
+# Both nets are measured from the strong cell, so a swap is never undone.
+proc reach {inst from} {
+  lassign [$from getLocation] x y
+  set farthest 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set farthest [expr {max($farthest, [distance [$iterm getInst] $x $y])}]
+  }
+  return $farthest
+}
+
+proc swap_gates {first second} {
+  set nets {}
+  foreach inst [list $first $second] {
+    foreach pin {A B Y} { dict set nets [$inst getName] $pin [[$inst findITerm $pin] getNet] }
+  }
+  foreach pin {A B Y} {
+    rewire [$first findITerm $pin] [dict get $nets [$second getName] $pin]
+    rewire [$second findITerm $pin] [dict get $nets [$first getName] $pin]
+  }
+  note "[$first getName] and [$second getName] swapped, [[[$first findITerm Y] getNet] getName] on [$first getName]"
+}
+
+foreach {strong weak} {nor2s nor2 nand2s nand2} {
+  set groups {}
+  foreach inst $used {
+    if {![regexp "^spare_g(\\d+)_($strong|$weak)_\\d+\$" [$inst getName] -> group strength]} continue
+    dict lappend groups $group [list $strength $inst]
+  }
+  dict for {group cells} $groups {
+    set swapped 1
+    while {$swapped} {
+      set swapped 0
+      foreach strong_cell $cells {
+        lassign $strong_cell strength strong_inst
+        if {$strength ne $strong} continue
+        foreach weak_cell $cells {
+          lassign $weak_cell strength weak_inst
+          if {$strength ne $weak || [reach $weak_inst $strong_inst] <= [reach $strong_inst $strong_inst]} continue
+          swap_gates $strong_inst $weak_inst
+          set swapped 1
+          break
+        }
+        if {$swapped} break
+      }
+    }
+  }
+}
+
 # Nets to route
 # Every net that gained or lost a pin loses its wires and is routed again
 # in the scratch session, and none of them may hold wiring on M6 or M7.
