@@ -136,7 +136,7 @@ backpressure.
      - The request is dropped with no result, counted in ``PROTO_ERRS{p}``
        and flagged in ``ERRORS.PROTOCOL``. It is not a slot.
    * - Drive the slot on some pipes only
-     - Nothing is written in that cycle, and ``ERRORS.SLOT_MISMATCH`` is set.
+     - The cycle is not used as a slot, and ``ERRORS.SLOT_MISMATCH`` is set.
    * - Leave out slots, or space them further apart
      - Lookups are correct, but updates wait for the next slot and the update
        queue can fill, so ``upd_ready`` stays low longer.

@@ -100,7 +100,7 @@ Pipe ``p`` is 0 to 3.
    * - ``apb_prdata``
      - out
      - 32
-     - Read data, 0 outside the last cycle of a read
+     - Read data, 0 outside the last cycle of a read (but see `Resets`_)
    * - ``apb_pready``
      - out
      - 1
@@ -242,7 +242,8 @@ falls, the command being executed is finished with all its work items, and
 the commands still in the queue stay there.
 
 A command is a header word followed by its payload words. The opcode is
-bits 63:60 of the header.
+bits 63:60 of the header. Header bits outside the fields in the table, and
+bit 63 of the ``MPIVOT`` payload, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +279,9 @@ bits 63:60 of the header.
      - As ``COPY``, but each line is relocated (L1: child base + ``cdelta``
        modulo 512, leaf base + ``ldelta`` modulo 1024; L2: leaf base +
        ``ldelta``; leaf lines unchanged) and written to master line ``dst`` + *i*
-       as well as to the replicas
+       as well as to the replicas. Lines are moved one at a time in
+       increasing *i*, so a destination that overlaps its source above it
+       moves lines that the same command has already moved.
    * - 5
      - ``SPLIT``
      - ``node`` 56:48, ``dst`` 47:40, ``tag`` 39:32
@@ -341,12 +344,35 @@ generation of the 32 pivot entries as the commits have set them.
 
 A line write issues at a slot only when its version has been pending since
 cycle -3 of that slot at the latest; one that became pending later waits for
-the next slot, and that wait is not counted as a hold. A line write is held
-at a slot when any lookup in flight in any slice carries its version (bucket and generation of the winning pivot), counted
-from the lookups that have passed their pivot select. A held line write
+the next slot, and that wait is not counted as a hold. A line write is held at
+a slot when any lookup in flight in any slice carries its version (bucket and
+generation of the winning pivot), counted from the lookups that have passed
+their pivot select. A pivot that such a lookup still considers in the second
+half of its select and then loses can also hold the write. A held line write
 waits for the next slot, and so does a commit behind it. A commit ahead of a
 held line write issues. Each held slot adds 1 to ``HOLDS``. Neither a commit
 nor a line write ever overtakes an earlier item.
+
+With ``ENABLE`` at 1 the engine waits only for command words, slots and its
+own earlier items, within these bounds:
+
+* A command starts (its header leaves the queue) within 9 cycles of the
+  latest of three events: its last word is taken on the update stream, the
+  previous command starts, and every earlier work item issues. A command
+  that follows a ``FENCE`` can take up to 13 cycles from the slot of the
+  last earlier work item.
+* A line write issues at the first slot that comes 6 or more cycles after
+  both the start of its command and the slot of the previous line write,
+  unless the interlock holds it there.
+* A commit issues at the first slot that comes 3 or more cycles after the
+  start of its command and 4 or more cycles after the slot of the previous
+  commit, and that is either the slot of the previous line write or 2 or
+  more cycles later.
+
+For example, a ``COPY`` of one line that starts in cycle 100, after a line
+write that issued at a slot in cycle 96, issues at the first slot from cycle
+106 on. In the late-change revision an idle cycle serves a commit as a slot
+does, but only with no line write pending ahead of it.
 
 Effect at the ports: a lookup taken before the slot (cycle 0) uses the pivots
 and lines as they were before the slot; a lookup taken after it uses the
@@ -382,8 +408,9 @@ Where requests meet
        overwritten.
    * - Request with valid and slot both 1
      - Dropped, no result, ``PROTO_ERRS{p}`` + 1, ``ERRORS.PROTOCOL``.
-   * - Slot strobes not equal on the four pipes
-     - Nothing issues in that cycle; ``ERRORS.SLOT_MISMATCH``.
+   * - A slot presented on some pipes only
+     - Nothing issues in that cycle, except an idle-cycle commit in the
+       late-change revision. ``ERRORS.SLOT_MISMATCH`` is set.
    * - Line write whose version is installed
      - Refused; ``ERRORS.TAG_INSTALLED``; the queue goes on.
 
@@ -468,9 +495,10 @@ meanwhile (about 4 APB cycles).
      - RW
      - 0
      - Bits 7:0 line address, bits 10:8 memory (0 L1, 1 L2 bank 0, 2 L2
-       bank 1, 3 leaves, 4 pivots with the entry in bits 4:0; 5 to 7 read
-       as 0). A write starts a read of that master line; the write completes
-       once the line is in ``DBG_DATA``.
+       bank 1, 3 leaves, 4 pivots with the entry in bits 4:0, bits 7:5
+       ignored). A read of memories 5 to 7 gives 0. Bits 31:11 read 0. A
+       write starts a read of that master line, and the write completes once
+       the line is in ``DBG_DATA``.
    * - 0x070 + 4k
      - ``DBG_DATA{k}``
      - RO
@@ -582,11 +610,16 @@ or commit issued before it that has not landed yet does not land.
 Let ``rst_n`` be sampled high first at rising edge *E*. The core logic is
 reset for the last time at edge *E* + 3. A lookup at the pins in the cycle that ends with edge
 *E* + 4 is the first one taken, on every pipe and in the counters alike, and
-``upd_ready`` can be 1 in that cycle too.
+``upd_ready`` can be 1 in that cycle too. A core-register access whose setup
+cycle ends at the fourth rising edge of ``apb_pclk`` after ``clk`` edge *E* + 3,
+or later, completes normally. One that ends earlier can still end with
+``apb_pslverr``.
 
 APB reset. Let ``apb_presetn`` be sampled low first at rising edge *F* of
-``apb_pclk``. ``apb_pready`` is 0 from just after *F* + 1, and the APB logic is
-reset at every edge from *F* + 3 on. ``CTRL`` returns to 0, so the engine finishes the
+``apb_pclk``. ``apb_pready`` is 0 from just after *F* + 1. An access that the
+reset cuts can still complete, with its read data, up to edge *F* + 1, whether
+or not the master still drives it. The APB logic is reset at every edge from
+*F* + 3 on. ``CTRL`` returns to 0, so the engine finishes the
 command in progress and then waits. Lookups go on, and the core registers keep
 their values. After ``apb_presetn`` is sampled high first at edge *E*, an
 access whose setup cycle ends at edge *E* + 3 or later completes normally.

@@ -338,7 +338,8 @@ items, one line write for each replica line and one commit for each
 ``COMMIT``. Work items issue in queue order, at slots only, under the rules of
 *Dalaba-ALPM interface*, section "Issue rules". The engine stages the next
 line write (memory, address, 128-bit data and tag) in clock-gated registers
-well before the slot. A ``MOVE`` relocates the child and leaf bases with two
+once the previous one has issued. How long a command or a staged item can
+wait is bounded in *Dalaba-ALPM interface*, section "Issue rules". A ``MOVE`` relocates the child and leaf bases with two
 adders (modulo 512 and 1,024) on the way into the staging registers.
 
 Installed-tag table
@@ -413,8 +414,8 @@ registers placed beside the decision register.
 Errors at the slot
 ~~~~~~~~~~~~~~~~~~
 
-Slot strobes that differ between the pipes set ``ERRORS.SLOT_MISMATCH`` and
-nothing issues in that cycle. A request with both valid and slot set is
+A slot (``req_slot`` 1 with ``req_valid`` 0) presented on some pipes but not
+all sets ``ERRORS.SLOT_MISMATCH``, and the cycle is not used as a slot. A request with both valid and slot set is
 dropped, counted in ``PROTO_ERRS{p}`` and sets ``ERRORS.PROTOCOL``.
 
 APB block and clock crossing
