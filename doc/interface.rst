@@ -343,15 +343,17 @@ earlier commit in the queue. The table holds the valid bit, bucket and
 generation of the 32 pivot entries as the commits have set them.
 
 A line write issues at a slot only when its version has been pending since
-cycle -3 of that slot at the latest; one that became pending later waits for
-the next slot, and that wait is not counted as a hold. A line write is held at
-a slot when any lookup in flight in any slice carries its version (bucket and
-generation of the winning pivot), counted from the lookups that have passed
-their pivot select. A pivot that such a lookup still considers in the second
-half of its select and then loses can also hold the write. A held line write
-waits for the next slot, and so does a commit behind it. A commit ahead of a
-held line write issues. Each held slot adds 1 to ``HOLDS``. Neither a commit
-nor a line write ever overtakes an earlier item.
+cycle -3 of that slot at the latest. A leaf-line write also needs the previous
+leaf-line write to have issued 9 or more cycles before, so that the slices have
+written it. Otherwise the write waits for a later slot, and that wait is not
+counted as a hold. A line write is held at a slot when any lookup in flight in
+any slice carries its version (bucket and generation of the winning pivot),
+counted from the lookups that have passed their pivot select. A pivot that such
+a lookup still considers in the second half of its select and then loses can
+also hold the write. A held line write waits for a later slot, and so does a
+commit behind it. A commit ahead of a held line write issues. Each held slot
+adds 1 to ``HOLDS``, and only a slot at which the write could otherwise issue
+counts. Neither a commit nor a line write ever overtakes an earlier item.
 
 With ``ENABLE`` at 1 the engine waits only for command words, slots and its
 own earlier items, within these bounds:
@@ -363,7 +365,7 @@ own earlier items, within these bounds:
   last earlier work item.
 * A line write issues at the first slot that comes 6 or more cycles after
   both the start of its command and the slot of the previous line write,
-  unless the interlock holds it there.
+  unless the rules above make it wait there.
 * A commit issues at the first slot that comes 3 or more cycles after the
   start of its command and 4 or more cycles after the slot of the previous
   commit, and that is either the slot of the previous line write or 2 or
@@ -374,11 +376,14 @@ write that issued at a slot in cycle 96, issues at the first slot from cycle
 106 on. In the late-change revision an idle cycle serves a commit as a slot
 does, but only with no line write pending ahead of it.
 
-Effect at the ports: a lookup taken before the slot (cycle 0) uses the pivots
-and lines as they were before the slot; a lookup taken after it uses the
-values that the slot wrote. Because every change is built by copy-then-redirect
-into lines that no installed pivot reaches, a lookup always sees one complete
-version of the table.
+Effect at the ports: a lookup taken before the slot (cycle 0) at which an item
+issues uses the pivots and lines as they were before that slot, and a lookup
+taken after it uses the values that the slot wrote. This holds at any spacing
+of the slots, so a held write takes effect with the later slot at which it
+issues. ``LINE_WRITES`` and ``COMMITS`` count each item once, when it issues.
+Because every change is built by copy-then-redirect into lines that no
+installed pivot reaches, a lookup always sees one complete version of the
+table.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -391,7 +396,7 @@ Where requests meet
      - Outcome
    * - Lookup and a line write on one bucket and generation
      - A line write to an installed version is refused. A line write to a
-       version still carried by a lookup in flight is held to the next slot.
+       version still carried by a lookup in flight is held to a later slot.
    * - Lookup and a commit on one pivot entry
      - Lookups taken before the slot see the old entry, those taken after it
        the new one; never a mix.
@@ -399,9 +404,15 @@ Where requests meet
      - Executed in queue order; the later one wins.
    * - Line write and commit in one slot
      - Both issue; lookups after the slot see both.
+   * - A leaf-line write ready less than 9 cycles after the previous one
+     - It waits for a slot 9 or more cycles after the previous one (see
+       `Issue rules`_), without counting in ``HOLDS``. Each write lands with
+       its own slot.
    * - APB debug read against the engine
-     - The read waits for a cycle in which the engine does not use that
-       memory. It returns the line as it was before or after a concurrent
+     - The read takes the first cycle in which the engine neither reads nor
+       writes a master memory, which is never more than one cycle away, so a
+       ``DBG_ADDR`` write takes its usual time also while updates wait for a
+       slot. It returns the line as it was before or after a concurrent
        engine write: that order is free.
    * - Full queue
      - ``upd_ready`` is 0 until a word has been read. No word is lost or
@@ -515,8 +526,9 @@ Register access errors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 An access to an offset not in the table completes with ``apb_pslverr`` = 1 and
-read data 0. An access to a core-domain register while the core is in reset
-completes with ``apb_pslverr`` = 1, read data 0, and no effect.
+read data 0. An access to a core-domain register that the core has not
+answered when its reset begins completes with ``apb_pslverr`` = 1, read data 0,
+and no effect (see `Resets`_ for the edges).
 
 The revisions with the write-error fix also end a write to a read-only
 register with ``apb_pslverr`` = 1. These are ``alpm_metal`` (the base with
@@ -594,35 +606,43 @@ Both resets are asynchronous inputs, synchronised inside the block through two
 flip-flops in their own domain, for assertion and for release.
 
 Core reset. Let ``rst_n`` be sampled low first at rising edge *F* of ``clk``.
-``upd_ready`` is 0 from just after edge *F* + 1, and the block's core logic
-is reset at every edge from *F* + 4 on while ``rst_n`` stays low. Lookups taken before the reset and not yet
-answered give no result from edge *F* + 4 on. From then until the release
-below, no results come, ``upd_ready``
-is 0, and core-register accesses complete with ``apb_pslverr``. The core reset
-clears every pivot entry (lookups miss afterwards), the installed-tag table, the
-engine, the queue, ``ERRORS`` and the counters. SRAM contents are kept, but the
-table that they held is no longer reachable.
+``upd_ready`` is 0 from just after edge *F* + 1, and the block's core logic is
+reset at every edge from *F* + 4 on while ``rst_n`` stays low. Lookups taken
+before the reset and not yet answered give no result from edge *F* + 4 on. From
+then until the release below, no results come, ``upd_ready`` is 0, and new
+core-register accesses complete with ``apb_pslverr``. An access that the core
+had answered by edge *F* + 2 completes as it would without the reset, a read
+with the register's value, because the answer stays stable until the APB side
+has taken it. One that the core had not answered by edge *F* + 3 completes with
+``apb_pslverr`` = 1 and read data 0. The core reset clears every pivot entry
+(lookups miss afterwards), the installed-tag table, the engine, the queue,
+``ERRORS`` and the counters. SRAM contents are kept, but the table that they
+held is no longer reachable.
 
 A reset as short as one ``clk`` period is complete: the core logic is reset
 at one edge, no result comes for a lookup taken before it, and a line write
 or commit issued before it that has not landed yet does not land.
 
-Let ``rst_n`` be sampled high first at rising edge *E*. The core logic is
-reset for the last time at edge *E* + 3. A lookup at the pins in the cycle that ends with edge
-*E* + 4 is the first one taken, on every pipe and in the counters alike, and
-``upd_ready`` can be 1 in that cycle too. A core-register access whose setup
-cycle ends at the fourth rising edge of ``apb_pclk`` after ``clk`` edge *E* + 3,
-or later, completes normally. One that ends earlier can still end with
-``apb_pslverr``.
+Let ``rst_n`` be sampled high first at rising edge *E*. The core logic is reset
+for the last time at edge *E* + 3. A lookup at the pins in the cycle that ends
+with edge *E* + 4 is the first one taken, on every pipe and in the counters
+alike, and ``upd_ready`` can be 1 in that cycle too. ``IDLE_CYCLES`` also
+counts cycles at the pins from that one on, so the release itself adds nothing.
+A core-register access whose setup cycle ends at the fourth rising edge of
+``apb_pclk`` after ``clk`` edge *E* + 3, or later, completes normally. One that
+ends earlier can still end with ``apb_pslverr``.
 
 APB reset. Let ``apb_presetn`` be sampled low first at rising edge *F* of
 ``apb_pclk``. ``apb_pready`` is 0 from just after *F* + 1. An access that the
 reset cuts can still complete, with its read data, up to edge *F* + 1, whether
 or not the master still drives it. The APB logic is reset at every edge from
-*F* + 3 on. ``CTRL`` returns to 0, so the engine finishes the
-command in progress and then waits. Lookups go on, and the core registers keep
-their values. After ``apb_presetn`` is sampled high first at edge *E*, an
-access whose setup cycle ends at edge *E* + 3 or later completes normally.
+*F* + 3 on. ``CTRL`` returns to 0, so the engine finishes the command in
+progress and then waits. Lookups go on, and the core registers keep their
+values. A ``DBG_ADDR`` write that the reset cuts may or may not have reached
+the core. If it did, ``DBG_ADDR`` holds the new address, and ``DBG_DATA``
+holds either the line at that address or its old contents. After
+``apb_presetn`` is sampled high first at edge *E*, an access whose setup cycle
+ends at edge *E* + 3 or later completes normally.
 
 Slice partition ports
 ---------------------
@@ -698,9 +718,13 @@ pipe) has the lookup ports of its pipe without the pipe number (``req_valid``,
 loaded at the end of the slot cycle (cycle 0). The other ``bc_*`` inputs come
 from the engine's staging registers and are stable from the end of cycle 0
 through cycle 1. The slice registers all of them at its edge at the end of
-cycle 1. The slice writes a pivot entry at the end of cycle 2. It writes a
-line in the cycle in which the slot's bubble reaches that memory: L1 at the end
-of cycle 5, L2 at the end of cycle 8 and the leaves at the end of cycle 11.
+cycle 1. The slice writes a pivot entry at the end of cycle 2. A line write
+is loaded at the end of cycle 2 into the one write register beside its
+memory, and written in the cycle in which its own slot's bubble reaches that
+memory: L1 at the end of cycle 5, L2 at the end of cycle 8 and the leaves at
+the end of cycle 11. The bubble of another slot passes without writing. The
+top therefore sends a line write to a memory only when the previous one to
+that memory lands by the end of the new write's cycle 2.
 
 ``hz_conflict`` is a register output. The slice registers ``hz_tag`` at its
 edge, so ``hz_conflict`` is 1 in cycle *c* + 1 when ``hz_tag`` at the pins in
