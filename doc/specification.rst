@@ -269,7 +269,8 @@ takes this path.
    * - 1
      - The slice registers ``bc_*`` at its edge (end of cycle 1).
    * - 2
-     - The pivot entry is written (end of cycle 2).
+     - The pivot entry is written, and a line write is loaded into the write
+       register beside its memory (end of cycle 2).
    * - 5
      - L1 line write
    * - 8
@@ -277,9 +278,27 @@ takes this path.
    * - 11
      - Leaf line write
 
-Between the slice edge and a memory the broadcast is registered once more
-beside each SRAM. No net drives all sixteen replica SRAMs, and the 128-bit
-data crosses the slice in short legs.
+Beside each of its four memories (L1, L2 bank 0, L2 bank 1 and the leaves)
+the slice keeps one write register for address and data, loaded from the edge
+registers at the end of cycle 2. A short shift register next to it, 3, 6 or 9
+stages long for L1, an L2 bank or the leaves, follows the write's own bubble
+down the pipe, and the memory is written only in the cycle in which that
+bubble is there. The bubble of another slot passes without writing. No net
+drives all sixteen replica SRAMs, and the 128-bit data crosses the slice in
+short legs.
+
+Because each memory has one write register, the top's slot decision issues a
+line write to a memory only if the previous line write to the same memory
+issued at least 3 (L1), 6 (an L2 bank) or 9 (leaves) cycles earlier, so that
+the earlier write has landed by the time the register is loaded again.
+Otherwise the write waits for a later slot, with every item behind it. That
+wait is not a hold and is not counted in ``HOLDS``. The engine leaves at least
+6 cycles between two line writes anyway, so in practice only a leaf write at a
+slot 6, 7 or 8 cycles after the previous leaf write waits. For example, with
+slots in cycles 0 and 7 and two leaf writes queued, the first issues at 0 and
+lands at the end of cycle 11, and the second waits for the first slot from
+cycle 9 on. At any slot spacing no write is lost and none lands early, and a
+write that issues at a later slot lands with that slot's bubble.
 
 Why a lookup sees one version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,9 +310,9 @@ Three rules together give this.
    by then (its cycles 2 and 3 are absolute cycles 1 and 2 at the latest), and
    a lookup taken after the slot starts reading in cycle 3. Each lookup thus
    sees the whole old entry or the whole new one.
-2. Each line write lands as the bubble passes its memory, so a lookup taken
-   before the slot reads every memory before the write, and one taken after
-   reads every memory after it.
+2. Each line write lands as its own slot's bubble passes its memory, so a
+   lookup taken before the slot reads every memory before the write, and one
+   taken after reads every memory after it.
 3. The engine builds every change by copy-then-redirect. New L1, L2 and leaf
    lines go into lines that no installed pivot reaches, and only the commit
    points a pivot at them.
@@ -399,24 +418,29 @@ the slot. A candidate in R3 counts even if it loses the select, which can
 cause a hold that was not needed but never misses one. The compare is the
 same detector as the pivot compare, on 8 bits.
 
-The top issues only when all four slot strobes are present and no slice
-reports a conflict. A line write whose tag has not been on ``hz_tag`` since
-the end of cycle -3 waits for the next slot, so the engine needs to know only
-how long its tag has been stable, not when the next slot comes. That wait is
-not a hold and is not counted. A line write held by a conflict waits for the
-next slot with every item behind it, and adds 1 to ``HOLDS``. A commit ahead of a held write still issues.
+The top issues only when all four slot strobes are present and no slice reports
+a conflict, and a line write also waits for the spacing described in "Reserved
+slots and the update path". A line write whose tag has not been on ``hz_tag``
+since the end of cycle -3 waits for the next slot, so the engine needs to know
+only how long its tag has been stable, not when the next slot comes. That wait
+is not a hold and is not counted. A line write held by a conflict waits for a
+later slot with every item behind it, and adds 1 to ``HOLDS``. A commit ahead
+of a held write still issues.
 
 The four slot strobes run from the pins straight into the decision logic.
 With the 355 ps input budget this path was estimated at about 670 ps of the
 889 ps. The lookup and idle counters take ``lkp*_req_valid`` through capture
-registers placed beside the decision register.
+registers placed beside the decision register. They count only cycles that
+these registers took from the pins, so the registers' reset value at the
+first edge out of reset is not counted as an idle cycle.
 
 Errors at the slot
 ~~~~~~~~~~~~~~~~~~
 
 A slot (``req_slot`` 1 with ``req_valid`` 0) presented on some pipes but not
-all sets ``ERRORS.SLOT_MISMATCH``, and the cycle is not used as a slot. A request with both valid and slot set is
-dropped, counted in ``PROTO_ERRS{p}`` and sets ``ERRORS.PROTOCOL``.
+all sets ``ERRORS.SLOT_MISMATCH``, and the cycle is not used as a slot. A
+request with both valid and slot set is dropped, counted in ``PROTO_ERRS{p}``
+and sets ``ERRORS.PROTOCOL``.
 
 APB block and clock crossing
 ----------------------------
@@ -442,8 +466,9 @@ state crosses the other way through a two-flop synchronizer, so the APB side
 can answer a core-register access with ``apb_pslverr`` while the core is in
 reset, before raising the request and while it waits for the acknowledge.
 
-The debug read of a master memory waits for a cycle in which the engine does
-not use that memory.
+The master memories grant the debug read in any cycle in which the engine
+neither reads nor writes them, also while the engine waits for a slot or for a
+payload word (*Dalaba-ALPM interface*, section "Where requests meet").
 
 Resets
 ------
@@ -497,13 +522,20 @@ A core reset clears every pivot entry, the installed-tag table, the engine,
 the queue, ``ERRORS`` and the counters. SRAM contents are kept, but no pivot
 reaches them, so lookups miss until software rebuilds the table. Lookups in
 flight give no result. During a core reset the APB side keeps working and
-answers core registers with ``apb_pslverr``.
+answers core registers with ``apb_pslverr``. The core side, in reset, answers a
+request with an error at once, but loads its response register (acknowledge,
+data and error) only while the acknowledge is low. A response raised before
+the reset therefore stays stable until the request falls, as the crossing
+needs.
 
 An APB reset returns ``CTRL`` to 0. The engine sees ``ENABLE`` fall through the
 synchronizer, finishes the command in progress and waits. Lookups go on, and
 the core registers keep their values. A handshake in progress is dropped by
 the APB side, and the core side lowers its acknowledge when it sees the
-request fall.
+request fall. A ``DBG_ADDR`` write whose request falls this way drops its
+debug read if the master memories have not granted it yet. A read already
+granted still loads ``DBG_DATA`` but raises no acknowledge, so the next access
+starts from an idle handshake.
 
 Floorplan
 ---------
