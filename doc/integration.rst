@@ -221,8 +221,10 @@ of its centre for the chip's process and voltage monitor. No standard cells
 and no M1 to M4 wiring of the block lie inside it. The block's M5 to M7
 signal wires and its M7 power straps do cross it, so the monitor must connect
 on M1 to M4 inside the area or from above M7. The keep-out view gives the
-exact rectangle in the block's coordinates, once as a placement blockage and
-once for each layer it blocks.
+exact rectangle in the block's coordinates as a placement blockage and as an
+obstruction on each of M1 to M4, and holds nothing else. Obstructions that
+the block's own routing uses, such as M6 and M7 over its APB logic, are not
+part of it.
 
 Power
 -----
