@@ -76,14 +76,16 @@ signoff-function:
 	signoff run signoff/alpm_slice.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice
 	signoff run signoff/alpm.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
 
-# Continuous integration: the testbench with mutants on both levels, the slice
-# through placement with its equivalence and floorplan checks, and the early
-# constraint checks of both levels in both speed grades.
+# Continuous integration: the testbench's runs, the sign-off's bench with
+# mutants on both levels, the slice through placement with its equivalence and
+# floorplan checks, and the early constraint checks of both levels in both
+# speed grades.
 ci: ci-function ci-flow ci-early ci-early-1250
 	@echo "ci: all steps passed"
 
 ci-function:
 	signoff lock
+	$(MAKE) bench
 	signoff run signoff/alpm_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice -j 8
 	signoff run signoff/alpm.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j 8
 
@@ -133,6 +135,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) scan-sim-slice scan-sim-top scan-sim-top-eco scan-sim-top-metal scan-sim-top-eco-metal" \
   "$(MAKE) reset-sim reset-sim-final" \
   "$(MAKE) equiv-slice equiv-top-eco" \
+  "$(MAKE) bench" \
   "$(MAKE) bench-eco" \
   "$(MAKE) bench-metal" \
   "$(MAKE) bench-metal REVISION=eco" \
