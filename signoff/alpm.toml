@@ -81,8 +81,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties the top's scan outputs low"
 
-# Each slice draws 24.46 mW on the workload by its own sign-off run, and all
+# Each slice draws 24.50 mW on the workload by its own sign-off run, and all
 # four pipes run alike. A top run counted the slices at zero in its power and
 # IR drop, so the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 24.46 }
+macro_mw = { alpm_slice = 24.50 }

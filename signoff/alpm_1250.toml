@@ -81,8 +81,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties the top's scan outputs low"
 
-# Each slice draws 26.26 mW on the workload by its own sign-off run at 800 ps,
+# Each slice draws 26.25 mW on the workload by its own sign-off run at 800 ps,
 # and all four pipes run alike. A top run counts the slices at zero in its power
 # and IR drop unless the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 26.26 }
+macro_mw = { alpm_slice = 26.25 }

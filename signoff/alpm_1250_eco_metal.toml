@@ -101,9 +101,9 @@ figure = "eco_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
 max = 0
 
-# Each slice draws 26.26 mW on the workload by its own sign-off run at 800 ps,
+# Each slice draws 26.25 mW on the workload by its own sign-off run at 800 ps,
 # and all four pipes run alike. A top run counts the slices at zero in its power
 # and IR drop unless the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 26.26 }
+macro_mw = { alpm_slice = 26.25 }
 to_ns = "workload_end_ns"

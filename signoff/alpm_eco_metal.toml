@@ -101,12 +101,12 @@ figure = "eco_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
 max = 0
 
-# Each slice draws 24.46 mW on the workload by its own sign-off run, and all
+# Each slice draws 24.50 mW on the workload by its own sign-off run, and all
 # four pipes run alike. A top run counted the slices at zero in its power and
 # IR drop, so the figure is stated here.
 # The revision's workload run goes on after its sustained part with a core
 # reset and an idle-rich stretch of commits, so power is taken up to the end
 # of the sustained part, which the run prints.
 [power]
-macro_mw = { alpm_slice = 24.46 }
+macro_mw = { alpm_slice = 24.50 }
 to_ns = "workload_end_ns"

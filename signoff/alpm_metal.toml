@@ -99,8 +99,8 @@ figure = "eco_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
 max = 0
 
-# Each slice draws 24.46 mW on the workload by its own sign-off run, and all
+# Each slice draws 24.50 mW on the workload by its own sign-off run, and all
 # four pipes run alike. A top run counted the slices at zero in its power and
 # IR drop, so the figure is stated here.
 [power]
-macro_mw = { alpm_slice = 24.46 }
+macro_mw = { alpm_slice = 24.50 }
