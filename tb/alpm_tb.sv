@@ -163,13 +163,14 @@ module alpm_tb;
 
   int error_count = 0;
   string first_error = "";
+  string fail_context = "";
 
   task automatic fail(input string message);
     error_count++;
     if (first_error == "")
-      first_error = message;
+      first_error = {fail_context, message};
     if (error_count <= 25)
-      $display("ERROR (cycle %0d): %s", cycle, message);
+      $display("ERROR (cycle %0d): %s%s", cycle, fail_context, message);
   endtask
 
   // A check after which the run cannot go on meaningfully ends it at once.
@@ -298,7 +299,18 @@ module alpm_tb;
     return int'(random_state % limit);
   endfunction
 
+  // Lookups in every other cycle. The late change's bench takes mode 6.
+  localparam int MODE_ALTERNATE = 7;
+
+  // Runs that leave out slots or space them freely mark each slot here.
+  bit slots_planned = 1'b0;
+  bit slot_planned [WATCHDOG_CYCLES + 1];
+  longint last_planned = -1;
+  bit watching = 1'b0;
+
   function automatic bit slot_cycle(input longint at);
+    if (slots_planned)
+      return at >= 0 && at <= WATCHDOG_CYCLES && slot_planned[at];
     return at >= SLOT_OFFSET && (at - SLOT_OFFSET) % FRAME == 0;
   endfunction
 
@@ -312,6 +324,8 @@ module alpm_tb;
     if (!lookup_pipes[pipe])
       return 1'b0;
     case (lookup_mode)
+      MODE_ALTERNATE:
+        return at % 2 == 0;
       MODE_FULL:
         return 1'b1;
       MODE_RANDOM:
@@ -613,7 +627,10 @@ module alpm_tb;
         fail($sformatf("pipe %0d: result with no request outstanding (tag %02x)", pipe, rsp_tag[pipe]));
       end else begin
         entry = pending[pipe].pop_front();
-        check_result(pipe, entry);
+        if (watching)
+          watch_result(pipe, entry);
+        else
+          check_result(pipe, entry);
         results_seen++;
         window_results++;
       end
@@ -963,6 +980,14 @@ module alpm_tb;
       counted_left[pipe] = 0;
       entry_position[pipe] = 0;
     end
+
+    // lookups on every pipe from power-up on, with no slot
+    if (test_name == "idle_after_reset") begin
+      slots_planned = 1'b1;
+      lookup_mode = MODE_FULL;
+      no_take_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
     rst_n = 1'b0;
     apb_presetn = 1'b0;
     wait_cycles(12);
@@ -1518,6 +1543,643 @@ module alpm_tb;
     end
   endtask
 
+  // Planned slots
+
+  task automatic plan_slot(input longint at);
+    if (at <= cycle + 1 || at > WATCHDOG_CYCLES)
+      fatal($sformatf("bench: slot planned for cycle %0d in cycle %0d", at, cycle));
+    slot_planned[at] = 1'b1;
+    if (at > last_planned)
+      last_planned = at;
+  endtask
+
+  task automatic plan_slots(input longint first, input int spacing, input longint last);
+    for (longint at = first; at <= last; at += spacing)
+      plan_slot(at);
+  endtask
+
+  task automatic cancel_slots();
+    for (longint at = cycle + 2; at <= last_planned; at++)
+      slot_planned[at] = 1'b0;
+  endtask
+
+  function automatic string memory_name(input int memory);
+    case (memory)
+      0: return "L1";
+      1: return "L2 bank 0";
+      2: return "L2 bank 1";
+      3: return "leaves";
+      default: return "pivots";
+    endcase
+  endfunction
+
+  // Live lines
+  //
+  // In the slot_spacing and held_write runs each lookup entry of a phase
+  // stands for one work item, in queue order: a key whose result the item
+  // changes, with that result before (value 0) and after (value 1). The bench
+  // keeps, for each item, the last lookup that still saw the old result and
+  // the first that saw the new one, and a slot must lie between them. In a
+  // held-write phase item 0 is the commit that retires the version which the
+  // line write, item 1, reuses. Its lookups that still give the old result
+  // are the ones that carry that version.
+
+  localparam int MAX_ITEMS = 2;
+
+  bit watch_held = 1'b0;
+  int watch_count = 0;
+  longint watch_from = 0;
+  logic [47:0] item_key [MAX_ITEMS];
+  logic [16:0] item_old [MAX_ITEMS];
+  logic [16:0] item_new [MAX_ITEMS];
+  longint item_last_old [MAX_ITEMS];
+  longint item_first_new [MAX_ITEMS];
+  bit item_stray [MAX_ITEMS];
+  bit carried [WATCHDOG_CYCLES + 1];
+
+  function automatic string item_name(input int item);
+    if (watch_held && item == 0)
+      return "the commit";
+    if (watch_held)
+      return "the held line write";
+    return $sformatf("line write %0d of %0d", item + 1, watch_count);
+  endfunction
+
+  task automatic watch_begin(input bit held);
+    logic [127:0] line;
+    watch_held = held;
+    watch_count = lookup_count;
+    watch_from = cycle;
+    if (watch_count < 1 || watch_count > MAX_ITEMS)
+      fatal($sformatf("bench: %0d items in a live-line phase", watch_count));
+    for (int item = 0; item < watch_count; item++) begin
+      line = lookup_table[lookup_start + item];
+      item_key[item] = line[127:80];
+      item_old[item] = line[76:60];
+      item_new[item] = line[56:40];
+      item_last_old[item] = -1;
+      item_first_new[item] = -1;
+      item_stray[item] = 1'b0;
+    end
+    watching = 1'b1;
+  endtask
+
+  task automatic watch_result(input int pipe, input expect_t entry);
+    logic [16:0] seen;
+    longint issued;
+    int item;
+
+    seen = {rsp_hit[pipe], rsp_nexthop[pipe]};
+    issued = longint'(entry.issued);
+    if (cycle - issued != LATENCY)
+      fail($sformatf("pipe %0d: result after %0d cycles, expected %0d", pipe, cycle - issued, LATENCY));
+    if (rsp_tag[pipe] !== entry.tag)
+      fail($sformatf("pipe %0d: tag %02x, expected %02x (request of cycle %0d)", pipe, rsp_tag[pipe], entry.tag,
+                     issued));
+    item = -1;
+    for (int index = 0; index < watch_count; index++)
+      if (item_key[index] == entry.key)
+        item = index;
+    if (item < 0) begin
+      fail($sformatf("bench: key %012x of cycle %0d is no item's key", entry.key, issued));
+      return;
+    end
+
+    if (seen === item_old[item]) begin
+      if (item_first_new[item] >= 0 && issued >= item_first_new[item])
+        fail($sformatf("%s: pipe %0d, lookup of cycle %0d gave the old result %05x after the lookup of cycle %0d gave the new %05x",
+                       item_name(item), pipe, issued, seen, item_first_new[item], item_new[item]));
+      if (issued > item_last_old[item])
+        item_last_old[item] = issued;
+      if (watch_held && item == 0 && issued <= WATCHDOG_CYCLES)
+        carried[issued] = 1'b1;
+    end else if (seen === item_new[item]) begin
+      if (issued <= item_last_old[item])
+        fail($sformatf("%s: pipe %0d, lookup of cycle %0d gave the new result %05x, but one of cycle %0d gave the old %05x",
+                       item_name(item), pipe, issued, seen, item_last_old[item], item_old[item]));
+      if (item_first_new[item] < 0 || issued < item_first_new[item])
+        item_first_new[item] = issued;
+    end else if (!item_stray[item]) begin
+      // reported once, since a write lost earlier leaves every later lookup of its line wrong
+      item_stray[item] = 1'b1;
+      fail($sformatf("%s: pipe %0d, key %012x of cycle %0d gave %05x, expected %05x before the item or %05x after it",
+                     item_name(item), pipe, entry.key, issued, seen, item_old[item], item_new[item]));
+    end
+  endtask
+
+  // A lookup that carries the held write's version, taken in the given cycles
+  function automatic longint carrier_between(input longint first, input longint last);
+    for (longint at = first; at <= last; at++)
+      if (at >= 0 && at <= WATCHDOG_CYCLES && carried[at])
+        return at;
+    return -1;
+  endfunction
+
+  // Each item must take effect at a slot of its phase between its last old
+  // and first new lookup, at or after the slot of the item before it, and a
+  // second line write not in the same slot. A line write is held at every
+  // slot at which a lookup that carries its version is past its pivot select
+  // and has not given its result, that is, one taken 14 to 5 cycles before
+  // the slot, so it cannot take effect there.
+  task automatic watch_check(input string what);
+    longint previous;
+    bit previous_line;
+    bit line;
+    longint found;
+    longint held_at;
+
+    previous = -1;
+    previous_line = 1'b0;
+    for (int item = 0; item < watch_count; item++) begin
+      line = !(watch_held && item == 0);
+      if (item_first_new[item] < 0) begin
+        fail($sformatf("%s: %s was lost, no lookup after it gave its new result %05x; every line write lands with its own slot's bubble",
+                       what, item_name(item), item_new[item]));
+        continue;
+      end
+      found = -1;
+      held_at = -1;
+      for (longint at = item_last_old[item] + 1 > watch_from ? item_last_old[item] + 1 : watch_from;
+           at < item_first_new[item] && found < 0; at++) begin
+        if (at < 0 || at > WATCHDOG_CYCLES || !commit_cycle[at])
+          continue;
+        if (at < previous || (at == previous && line && previous_line))
+          continue;
+        if (line && watch_held && carrier_between(at - 14, at - 5) >= 0) begin
+          held_at = at;
+          continue;
+        end
+        found = at;
+      end
+      if (found >= 0) begin
+        previous = found;
+        previous_line = line;
+      end else if (held_at >= 0) begin
+        fail($sformatf("%s: %s took effect between the lookups of cycles %0d and %0d, where the only slot, in cycle %0d, held it (a lookup that carries its version was taken in cycle %0d); a line write lands with the bubble of the slot that issues it",
+                       what, item_name(item), item_last_old[item], item_first_new[item], held_at,
+                       carrier_between(held_at - 14, held_at - 5)));
+      end else begin
+        fail($sformatf("%s: %s took effect between the lookups of cycles %0d and %0d, with no slot there that could issue it (the item before it took slot %0d); every item lands with its own slot's bubble",
+                       what, item_name(item), item_last_old[item], item_first_new[item], previous));
+      end
+    end
+  endtask
+
+  // The phase's words go out while the pipes leave out slots, and the engine
+  // stages its first items. Then come the phase's slots: for two line writes
+  // one every `spacing` cycles over 24 cycles, for a held write the slot of
+  // the commit ahead of it (s0), the slot 13 cycles later, which must hold it
+  // again because its last carrier was taken in cycle s0 - 1, and the next one
+  // `spacing` cycles after that. Two slots 24 cycles apart follow for any
+  // item that still waits.
+  task automatic run_live_phase(input int index);
+    logic [127:0] entry;
+    int spacing;
+    int memory;
+    bit held;
+    longint first;
+    longint last;
+    string what;
+
+    entry = phase_table[index + 1];
+    spacing = int'(entry[15:8]);
+    memory = int'(entry[31:24]);
+    held = entry[23:16] != 8'h0;
+    if (held)
+      what = $sformatf("held write into %s, next slot at spacing %0d after the one that holds it",
+                       memory_name(memory), spacing);
+    else
+      what = $sformatf("two writes into %s at slot spacing %0d", memory_name(memory), spacing);
+    fail_context = {what, ": "};
+
+    begin_phase(index, 1'b1);
+    watch_begin(held);
+    lookup_mode = MODE_FULL;
+    wait_words_sent(2000);
+    wait_cycles(40);
+    first = cycle + 4;
+    last = first;
+    if (held) begin
+      plan_slot(first);
+      plan_slot(first + 13);
+      last = first + 13 + spacing;
+      plan_slot(last);
+    end else begin
+      for (int offset = 0; offset <= 24; offset += spacing) begin
+        last = first + offset;
+        plan_slot(last);
+      end
+    end
+    plan_slot(last + 24);
+    plan_slot(last + 48);
+    wait (cycle >= last + 72);
+    lookup_mode = MODE_OFF;
+    wait_cycles(LATENCY + 4);
+    watching = 1'b0;
+    fail_context = "";
+    watch_check(what);
+    poll_reg(FENCES, exp_fences, 2000, {what, ": FENCES"});
+    check_counters(what);
+  endtask
+
+  task automatic test_live_lines();
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    slots_planned = 1'b1;
+    for (int index = 1; index < phase_total; index++)
+      run_live_phase(index);
+  endtask
+
+  // Ordinary updates. The words of each go out while the pipes leave out
+  // slots, then a slot comes every `spacing` cycles until the fence is done
+  // and the settled table has been checked.
+  task automatic test_spaced_update();
+    int spacing;
+
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    slots_planned = 1'b1;
+    mid_frame_allowed = 1'b1;
+    lookup_mode = MODE_FULL;
+    for (int index = 1; index < phase_total; index++) begin
+      spacing = int'(phase_table[index + 1][15:8]);
+      fail_context = $sformatf("update at slot spacing %0d after no slots (line writes land with their own slot's bubble): ",
+                               spacing);
+      begin_phase(index, 1'b1);
+      wait_words_sent(2000);
+      wait_cycles(40);
+      plan_slots(cycle + 4, spacing, cycle + 3000);
+      finish_phase(index, 64);
+      cancel_slots();
+      wait_cycles(LATENCY + 4);
+      fail_context = "";
+    end
+  endtask
+
+  // Debug reads while the engine waits
+  //
+  // An engine that waits for a slot, or for a payload word, makes no master
+  // access, so a debug read is granted at once and the DBG_ADDR write takes the
+  // handshake alone: about four APB cycles of wait, and one more for each of
+  // the two synchronizers that the clock phases may cost. A wait for a slot
+  // would last as long as the pipes leave slots out.
+  localparam int DEBUG_WAIT_LIMIT = 8;
+
+  task automatic debug_read_waiting(input int index, input int words_end, input string what);
+    logic [143:0] entry;
+    logic [127:0] line;
+    logic [31:0] word;
+    logic error;
+    int waited;
+
+    entry = debug_table[index];
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = DBG_ADDR;
+    apb_pwdata = {21'h0, entry[138:128]};
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited == DEBUG_WAIT_LIMIT) begin
+        fail($sformatf("%s: DBG_ADDR write for memory %0d line %02x still waits after %0d APB cycles, while the engine makes no master access; a debug read waits only for a cycle in which the engine does not use that memory",
+                       what, entry[138:136], entry[135:128], waited));
+        // a slot and the rest of the words let the engine go on, which ends the access
+        plan_slot(cycle + 4);
+        upd_end = words_end;
+      end
+      if (waited >= APB_WAIT_LIMIT)
+        fatal($sformatf("%s: no response to the DBG_ADDR write within %0d APB cycles", what, APB_WAIT_LIMIT));
+    end
+    error = apb_pslverr;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    if (error !== 1'b0)
+      fail($sformatf("%s: DBG_ADDR write completed with pslverr %b", what, error));
+    for (int part = 0; part < 4; part++) begin
+      read_reg(DBG_DATA + 12'(4 * part), word);
+      line[32 * part +: 32] = word;
+    end
+    if (line !== entry[127:0])
+      fail($sformatf("%s: debug read of memory %0d line %02x: %032x, expected %032x", what, entry[138:136],
+                     entry[135:128], line, entry[127:0]));
+  endtask
+
+  // A debug read of every memory kind while the phase's first item waits. With
+  // words_first, only that many of the phase's words go out before the reads.
+  task automatic debug_reads_waiting(input int index, input int words_first, input string what);
+    begin_phase(index, 1'b1);
+    if (words_first > 0)
+      upd_end = int'(phase_table[index][127:112]) + words_first;
+    wait_words_sent(2000);
+    wait_cycles(400);
+    for (int entry = 1; entry <= debug_total; entry++)
+      debug_read_waiting(entry, int'(phase_table[index + 1][127:112]), what);
+    upd_end = int'(phase_table[index + 1][127:112]);
+    plan_slots(cycle + 4, FRAME, cycle + 4000);
+    finish_phase(index, 32);
+    cancel_slots();
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  task automatic test_debug_wait();
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    slots_planned = 1'b1;
+    lookup_mode = MODE_FULL;
+    debug_reads_waiting(1, 0, "COPY waiting for a slot");
+    debug_reads_waiting(2, 0, "COMMIT waiting behind a commit that waits for a slot");
+    debug_reads_waiting(3, 2, "MLINE waiting for its second payload word");
+  endtask
+
+  // Accesses after an APB reset that cuts a DBG_ADDR write
+  //
+  // Each cut starts a DBG_ADDR write while the engine works through its
+  // commands. apb_presetn is first sampled low at the write's setup edge or at
+  // its first access edge, stays low at two or three edges and is then
+  // released (edge E). The access whose setup cycle ends at edge E + 3 must
+  // complete normally, since the core registers keep their values. It is a
+  // read of STATUS, LOOKUPS0, COMMITS or IDLE_CYCLES, or a write to ERRORS or
+  // DBG_ADDR, which must take effect.
+  task automatic cut_debug_write(input int cut);
+    bit at_access;
+    int low_edges;
+    int follow;
+    int place;
+    logic [143:0] entry;
+    logic [31:0] value;
+    logic [31:0] baseline;
+    logic [31:0] word;
+    logic [127:0] line;
+    logic error;
+    longint low;
+    longint high;
+    string edge_name;
+    string what;
+
+    follow = cut % 6;
+    at_access = (cut / 6) % 2 == 1;
+    low_edges = 2 + (cut / 12) % 2;
+    place = cut % debug_total + 1;
+    entry = debug_table[place];
+    edge_name = "setup";
+    if (at_access)
+      edge_name = "first access";
+    what = $sformatf("cut %0d (APB reset sampled low first at the %s edge of a DBG_ADDR write, low at %0d edges)", cut,
+                     edge_name, low_edges);
+
+    // the state that the access after the cut must show
+    baseline = '0;
+    if (follow == 2)
+      read_reg(COMMITS, baseline);
+    if (follow == 4) begin
+      inject_protocol_at_slot = 1'b0;
+      inject_protocol_pipe = 1;
+      wait (inject_protocol_pipe < 0);
+      wait_cycles(4);
+    end
+
+    // the cut write names another line than the DBG_ADDR write after it
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = DBG_ADDR;
+    apb_pwdata = {21'h0, debug_table[place % debug_total + 1][138:128]};
+    if (!at_access) begin
+      apb_presetn = 1'b0;
+      apb_reset_f = apb_cycle + 1;
+      apb_reset_e = -1;
+    end
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    if (at_access) begin
+      apb_presetn = 1'b0;
+      apb_reset_f = apb_cycle + 1;
+      apb_reset_e = -1;
+    end
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    wait (apb_cycle >= apb_reset_f + low_edges - 1);
+    #1.0;
+    apb_presetn = 1'b1;
+    apb_reset_e = apb_cycle + 1;
+
+    // first access allowed: setup cycle ending at edge E + 3
+    wait (apb_cycle >= apb_reset_e + 2);
+    #1.0;
+    case (follow)
+      0: begin
+        apb_access_now(1'b0, STATUS, 32'h0, value, error);
+        if (error !== 1'b0 || value == 32'h0 || value[1] != (value[11:3] == 9'h0) || value[2] != (value[11:3] == 9'd256)
+            || value[11:3] > 9'd256 || value[31:12] != 20'h0)
+          fail($sformatf("%s: first access after the reset, read of STATUS, gave %08x with pslverr %b, which no queue state gives; core registers keep their values over an APB reset and that access completes normally",
+                         what, value, error));
+      end
+      1: begin
+        low = taken_count[0];
+        apb_access_now(1'b0, LOOKUPS, 32'h0, value, error);
+        high = taken_count[0];
+        if (error !== 1'b0 || longint'(value) < low - 3 || longint'(value) > high)
+          fail($sformatf("%s: first access after the reset, read of LOOKUPS0, gave %0d with pslverr %b, expected %0d to %0d; core registers keep their values over an APB reset and that access completes normally",
+                         what, value, error, low - 3, high));
+      end
+      2: begin
+        apb_access_now(1'b0, COMMITS, 32'h0, value, error);
+        if (error !== 1'b0 || value < baseline || longint'(value) > exp_commits)
+          fail($sformatf("%s: first access after the reset, read of COMMITS, gave %0d with pslverr %b, expected %0d to %0d; core registers keep their values over an APB reset and that access completes normally",
+                         what, value, error, baseline, exp_commits));
+      end
+      3: begin
+        low = idle_count;
+        apb_access_now(1'b0, IDLE_CYCLES, 32'h0, value, error);
+        high = idle_count;
+        if (error !== 1'b0 || longint'(value) < low - 2 || longint'(value) > high)
+          fail($sformatf("%s: first access after the reset, read of IDLE_CYCLES, gave %0d with pslverr %b, expected %0d to %0d; core registers keep their values over an APB reset and that access completes normally",
+                         what, value, error, low - 2, high));
+      end
+      4: begin
+        apb_access_now(1'b1, ERRORS, 32'(ERR_PROTOCOL), value, error);
+        exp_errors &= ~ERR_PROTOCOL;
+        read_reg(ERRORS, value);
+        if (error !== 1'b0 || value !== {27'h0, exp_errors})
+          fail($sformatf("%s: first access after the reset, a write of 1 to ERRORS.PROTOCOL, completed with pslverr %b and ERRORS then reads %08x, expected %08x; that access completes normally and takes effect",
+                         what, error, value, {27'h0, exp_errors}));
+      end
+      default: begin
+        apb_access_now(1'b1, DBG_ADDR, {21'h0, entry[138:128]}, value, error);
+        read_reg(DBG_ADDR, value);
+        for (int part = 0; part < 4; part++) begin
+          read_reg(DBG_DATA + 12'(4 * part), word);
+          line[32 * part +: 32] = word;
+        end
+        if (error !== 1'b0 || value !== {21'h0, entry[138:128]} || line !== entry[127:0])
+          fail($sformatf("%s: first access after the reset, a DBG_ADDR write of %03x, completed with pslverr %b, then DBG_ADDR reads %03x and DBG_DATA %032x, expected %032x; that access completes normally and takes effect",
+                         what, entry[138:128], error, value, line, entry[127:0]));
+      end
+    endcase
+
+    // the APB reset cleared CTRL
+    write_reg(CTRL, 32'h1);
+  endtask
+
+  // The pipes present a slot only every 80 cycles, so that the engine's work
+  // items wait long and a debug read can wait with them.
+  task automatic test_debug_cut();
+    int cut;
+
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    run_phase(1, 32);
+    lookup_mode = MODE_FULL;
+    slots_planned = 1'b1;
+    mid_frame_allowed = 1'b1;
+    plan_slots(cycle + 4, 80, cycle + 60000);
+    cut = 0;
+    for (int index = 2; index < phase_total; index++) begin
+      begin_phase(index, 1'b1);
+      wait_cycles(100);
+      for (int step = 0; step < 8; step++) begin
+        cut_debug_write(cut);
+        cut++;
+        wait_cycles(20 + 11 * step);
+      end
+      finish_phase(index, 32);
+    end
+    check_debug_reads();
+  endtask
+
+  // Core reset against a response already returned
+  //
+  // A read of STATUS or IDLE_CYCLES starts, and rst_n falls a number of core
+  // cycles after its setup edge, for every number from 0 to 31, three times
+  // over, so that the fall meets the access at every point. The core's reset
+  // state reaches the APB side through two apb_pclk flip-flops, so an access
+  // can end with apb_pslverr because of the reset at the third apb_pclk edge
+  // after the fall at the earliest. An error at the first or second edge
+  // means that the core changed its response while the acknowledge was high.
+  task automatic test_reset_response();
+    logic [31:0] value;
+    logic error;
+    logic [11:0] address;
+    longint low;
+    longint high;
+    longint fall_edge;
+    longint done_edge;
+    int delay;
+    int errors_seen;
+    int values_seen;
+    string name;
+    string what;
+
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    lookup_mode = MODE_ALTERNATE;
+    errors_seen = 0;
+    values_seen = 0;
+    for (int trial = 0; trial < 96; trial++) begin
+      delay = trial % 32;
+      address = STATUS;
+      name = "STATUS";
+      if (trial % 2 == 1) begin
+        address = IDLE_CYCLES;
+        name = "IDLE_CYCLES";
+      end
+      what = $sformatf("read of %s with rst_n falling %0d.%0d core cycles after its setup edge", name, delay,
+                       2 + 3 * (trial / 32));
+
+      // the APB side sees the core out of reset
+      read_reg(STATUS, value);
+      low = idle_count;
+      @(posedge apb_pclk);
+      #1.0;
+      fork
+        begin
+          apb_access_now(1'b0, address, 32'h0, value, error);
+          done_edge = apb_cycle;
+          high = idle_count;
+        end
+        begin
+          @(posedge apb_pclk);
+          repeat (delay) @(posedge clk);
+          #(period_ns * (0.2 + 0.3 * (trial / 32)));
+          rst_n = 1'b0;
+          fall_edge = apb_cycle;
+          core_reset_f = cycle + 1;
+          core_reset_e = -1;
+          core_reset_pending_flush = 1'b1;
+          no_take_from = cycle + 1;
+          no_take_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+      join
+
+      if (error === 1'b1) begin
+        errors_seen++;
+        if (value !== 32'h0)
+          fail($sformatf("%s: completed with pslverr 1 and read data %08x", what, value));
+        if (done_edge - fall_edge <= 2)
+          fail($sformatf("%s: completed with pslverr 1 at apb_pclk edge %0d after the fall, before the APB side can see the core reset through its synchronizer; the response changed while the acknowledge was high, and it must stay stable until the request falls",
+                         what, done_edge - fall_edge));
+      end else if (error === 1'b0) begin
+        values_seen++;
+        if (address == STATUS && value !== 32'h2)
+          fail($sformatf("%s: STATUS %08x with pslverr 0, expected 00000002", what, value));
+        if (address == IDLE_CYCLES && (longint'(value) < low - 2 || longint'(value) > high))
+          fail($sformatf("%s: IDLE_CYCLES %0d with pslverr 0, expected %0d to %0d", what, value, low - 2, high));
+      end else begin
+        fail($sformatf("%s: pslverr %b", what, error));
+      end
+
+      // 20 cycles low, so that the APB side sees the reset
+      wait (cycle >= core_reset_f + 20);
+      release_core_reset();
+      wait (cycle >= core_reset_e + 8);
+      repeat (3) @(posedge apb_pclk);
+    end
+    $display("reset_response: %0d reads ended with pslverr 1, %0d with the register's value", errors_seen,
+             values_seen);
+    if (errors_seen == 0 || values_seen == 0)
+      fail("bench: the falls did not cover both outcomes");
+  endtask
+
+  // Lookups on every pipe in every cycle since power-up, through core resets
+  task automatic test_idle_after_reset();
+    logic [31:0] value;
+
+    for (int reset = 0; reset <= 3; reset++) begin
+      if (reset > 0) begin
+        assert_core_reset();
+        wait_cycles(2 + 7 * reset);
+        release_core_reset();
+        wait (cycle >= core_reset_e + 8);
+        repeat (3) @(posedge apb_pclk);
+      end
+      wait_cycles(50);
+      read_reg(IDLE_CYCLES, value);
+      if (value !== 32'h0)
+        fail($sformatf("IDLE_CYCLES reads %0d after %s, with lkp{p}_req_valid 1 on all four pipes in every cycle; it counts cycles with valid 0 on all four, and the first cycle counted ends at edge E + 4",
+                       value, reset == 0 ? "the power-up reset" : $sformatf("core reset %0d", reset)));
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -1541,6 +2203,18 @@ module alpm_tb;
         test_core_reset();
       "apb_reset":
         test_apb_reset();
+      "slot_spacing", "held_write":
+        test_live_lines();
+      "spaced_update":
+        test_spaced_update();
+      "debug_wait":
+        test_debug_wait();
+      "debug_cut":
+        test_debug_cut();
+      "reset_response":
+        test_reset_response();
+      "idle_after_reset":
+        test_idle_after_reset();
       "random":
         test_random(seed);
       "idle_commit":

@@ -194,7 +194,7 @@ class Scenario:
 
 # Update phases shared by several runs
 
-def change_phase(scenario, pivots_touched=1, keys=48):
+def change_phase(scenario, pivots_touched=1, keys=48, flags=0):
     software = scenario.software
     chosen = scenario.rng.sample(sorted(scenario.leaf_pivots()), pivots_touched)
     updates = {}
@@ -204,7 +204,7 @@ def change_phase(scenario, pivots_touched=1, keys=48):
             updates[route] = scenario.rng.randrange(1, 0x10000)
     targeted = scenario.keys(keys * 3 // 4, set(chosen))
     scenario.phase(lambda: (software.change(updates), software.fence()),
-                   targeted + scenario.keys(keys - len(targeted)))
+                   targeted + scenario.keys(keys - len(targeted)), flags=flags)
 
 
 def move_phase(scenario, index=None, keys=48):
@@ -1029,9 +1029,307 @@ def pivot_select():
     return scenario
 
 
+# Runs on freely spaced slots
+#
+# In these runs the bench plans every slot itself. A phase word carries the
+# slot spacing in bits 15:8 and, for the live-line runs, the memory written
+# in bits 31:24. Their lookup entries give, for each work item in queue order,
+# a key that sees it and its result before and after the item.
+
+MEMORY_SHIFT = 24
+SPACINGS = range(1, 11)
+
+# No pivot ever carries this version, so writes under it are never held.
+FREE_TAG = 0xFF
+
+
+class LiveLine:
+    """One replica line that a pivot's lookups read, rewritten in place.
+
+    Each write gives the line a content that it never held before, taken
+    from its own source line in the master table, so the write changes the
+    result of the line's key even after an earlier write to it was lost.
+    """
+
+    def __init__(self, memory, address, key, source, content):
+        self.memory = memory
+        self.address = address
+        self.key = key
+        self.source = source
+        self.content = content
+        self.writes = 0
+
+    def master_line(self):
+        return word_mline(self.memory, self.source, self.content(self.writes))
+
+    def copy(self, tag):
+        return word_copy(self.memory, self.source, self.address, tag, 0)
+
+
+class LiveTable:
+    """Two live lines in each memory, and a pivot whose version changes.
+
+    Lookups of target pivot i read L1 line 2i + 2. For the L2 targets that
+    line points to node 0x10 + i of its bank, and for the leaf targets to leaf
+    line 0x3c or 0x3d. Leaves 0 to 127 hold next hops 0x4000 + index, and the
+    L1 and L2 targets i take their leaf base from leaves 16i to 16i + 15, so
+    a new base gives a new result. Each target's source line in the master
+    table is line 0x80 + i of its memory. Pivot 8 switches between versions
+    18 and 19, whose L1 lines give leaves 0x60 and 0x6b.
+    """
+
+    KEY_LENGTH = 32
+    WINDOW = 0b10110
+    CARRIER = 8
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.targets = {L1: [], L2_BANK0: [], L2_BANK1: [], LEAF: []}
+        self.carrier_gen = 0
+        self.carrier_key = None
+
+    def pivot_key(self, index):
+        return route_key(0x20 + index, 0x0A000000 | index << 20, self.KEY_LENGTH - 16)[0]
+
+    def lookup_key(self, index):
+        return self.pivot_key(index) | self.WINDOW << (KEY_BITS - self.KEY_LENGTH - 5) | 0x2A5
+
+    def build(self):
+        software = self.scenario.software
+        for line in range(32):
+            value = sum((0x4000 + 4 * line + slot) << (16 * slot) for slot in range(4))
+            software.emit(word_mline(LEAF, line, value))
+        software.emit(word_copy(LEAF, 0, 0, FREE_TAG, 31))
+        layout = [L1, L1, L2_BANK0, L2_BANK0, L2_BANK1, L2_BANK1, LEAF, LEAF]
+        for index, memory in enumerate(layout):
+            l1_line = 2 * index + 2
+            key = self.lookup_key(index)
+            if memory == L1:
+                target = LiveLine(L1, l1_line, key, 0x80 + index,
+                                  lambda count, index=index: pack_l1(1, 0, 0, 16 * index + count % 16))
+            elif memory == LEAF:
+                address = 0x3C + (index & 1)
+                target = LiveLine(LEAF, address, key, 0x80 + index,
+                                  lambda count, address=address: sum(
+                                      ((count + 1) % 256 << 8 | address + slot) << (16 * slot) for slot in range(4)))
+                software.emit(word_mline(L1, l1_line, pack_l1(1, 0, 0, 4 * address)))
+                software.emit(word_copy(L1, l1_line, l1_line, FREE_TAG, 0))
+            else:
+                node = (memory - 1) << 8 | 0x10 + index
+                target = LiveLine(memory, node & 255, key, 0x80 + index,
+                                  lambda count, index=index: pack_l2(1, 16 * index + count % 16))
+                software.emit(word_mline(L1, l1_line, pack_l1(0, 1 << self.WINDOW, node, 0)))
+                software.emit(word_copy(L1, l1_line, l1_line, FREE_TAG, 0))
+            software.emit(target.master_line())
+            software.emit(target.copy(FREE_TAG))
+            self.targets[memory].append(target)
+        bucket = self.CARRIER + 1
+        for gen, leaf in ((0, 0x60), (1, 0x6B)):
+            software.emit(word_mline(L1, bucket << 1 | gen, pack_l1(1, 0, 0, leaf)))
+            software.emit(word_copy(L1, bucket << 1 | gen, bucket << 1 | gen, FREE_TAG, 0))
+        self.carrier_key = self.lookup_key(self.CARRIER)
+        for index in range(self.CARRIER + 1):
+            software.emit(word_mpivot(index, pack_pivot(1, self.pivot_key(index), self.KEY_LENGTH, index + 1, 0)))
+            software.emit(word_commit(index))
+        software.fence()
+
+    def rewrite(self, targets, tag):
+        """New master contents first, then one copy into each target in turn."""
+        software = self.scenario.software
+        for target in targets:
+            target.writes += 1
+            software.emit(target.master_line())
+        for target in targets:
+            software.emit(target.copy(tag))
+
+    def carrier_switch(self):
+        """A commit that retires pivot 8's version, and that version's tag."""
+        software = self.scenario.software
+        retired = (self.CARRIER + 1) << 1 | self.carrier_gen
+        self.carrier_gen ^= 1
+        record = pack_pivot(1, self.pivot_key(self.CARRIER), self.KEY_LENGTH, self.CARRIER + 1, self.carrier_gen)
+        software.emit(word_mpivot(self.CARRIER, record))
+        software.emit(word_commit(self.CARRIER))
+        return retired
+
+
+def live_table(name, seed):
+    scenario = Scenario(name, seed)
+    table = LiveTable(scenario)
+    scenario.phase(table.build, [], flags=NO_LOOKUPS, routes_checked=False)
+    return scenario, table
+
+
+def spacing_phase(scenario, table, memory, spacing, held):
+    """Two line writes into one memory's live lines, or one held behind a commit."""
+    software = scenario.software
+    engine = scenario.engine
+    counters = (engine.line_writes, engine.commits, engine.fences)
+    targets = table.targets[memory]
+    if held:
+        keys = [table.carrier_key, targets[0].key]
+    else:
+        keys = [target.key for target in targets]
+    before = [engine.lookup(key) for key in keys]
+    if held:
+        # the write reuses the version that the commit ahead of it retires
+        retired = table.carrier_switch()
+        table.rewrite(targets[:1], retired)
+    else:
+        table.rewrite(targets, FREE_TAG)
+    software.fence()
+    engine.drain()
+    after = [engine.lookup(key) for key in keys]
+    for pipe in range(1, 4):
+        if [engine.lookup(key, pipe) for key in keys] != after:
+            raise AssertionError("%s: replicas differ" % scenario.name)
+    if any(old == new for old, new in zip(before, after)) or engine.errors:
+        raise AssertionError("%s: an item does not change its key's result" % scenario.name)
+    start = len(scenario.lookups)
+    for key, old, new in zip(keys, before, after):
+        scenario.lookups.append((key, [result_value(old)] + [result_value(new)] * (STAGES - 1)))
+    scenario.phases.append({
+        "end": len(software.words), "start": start, "count": len(keys),
+        "line_writes": engine.line_writes - counters[0], "commits": engine.commits - counters[1],
+        "fences": engine.fences - counters[2], "errors": 0, "stages": memory, "holds": 2 if held else 0,
+        "flags": spacing << OFFSET_SHIFT})
+
+
+def slot_spacing():
+    scenario, table = live_table("slot_spacing", 24)
+    for memory in (L1, L2_BANK0, L2_BANK1, LEAF):
+        for spacing in SPACINGS:
+            spacing_phase(scenario, table, memory, spacing, False)
+    return scenario
+
+
+def held_write():
+    scenario, table = live_table("held_write", 25)
+    for memory in (L1, L2_BANK0, L2_BANK1, LEAF):
+        for spacing in SPACINGS:
+            spacing_phase(scenario, table, memory, spacing, True)
+    return scenario
+
+
+def spaced_update():
+    """Ordinary updates made while the pipes leave out slots, then present them closer than 32 apart."""
+    scenario = Scenario("spaced_update", 26)
+    scenario.setup()
+    software = scenario.software
+
+    # First a bucket without L2 nodes grows to two leaf lines, so its update is
+    # two leaf writes into free lines, its new L1 line and the commit.
+    index = next(index for index in scenario.leaf_pivots() if not scenario.children(index))
+    key, length, _, _ = scenario.pivots()[index]
+    updates = {route: 0x2020 + n for n, route in enumerate(scenario.routes_of(index))}
+    for pattern in range(16):
+        if len(updates) == 6:
+            break
+        route = (key | pattern << (KEY_BITS - length - 4), length + 4)
+        updates.setdefault(route, 0x2030 + pattern)
+    targeted = scenario.keys(36, {index})
+    scenario.phase(lambda: (software.change(updates), software.fence()), targeted + scenario.keys(12),
+                   flags=7 << OFFSET_SHIFT)
+    for step, spacing in enumerate((6, 8, 7, 5, 9, 10, 3)):
+        change_phase(scenario, 1 + step % 2, flags=spacing << OFFSET_SHIFT)
+    return scenario
+
+
+# Debug reads of these master lines must not wait for a slot.
+DEBUG_PLACES = ((L1, 0x05), (L2_BANK0, 0x05), (L2_BANK1, 0x05), (LEAF, 0x05), (PIVOT_MEMORY, 0x07))
+
+
+def debug_wait():
+    scenario = Scenario("debug_wait", 27)
+    software = scenario.software
+    rng = scenario.rng
+
+    def table():
+        for memory, address in DEBUG_PLACES[:4]:
+            software.emit(word_mline(memory, address, rng.getrandbits(128)))
+        software.emit(word_mpivot(0x07, pack_pivot(1, rng.getrandbits(KEY_BITS), 40, 0x33, 1)))
+        for line in range(4):
+            software.emit(word_mline(LEAF, line, rng.getrandbits(64)))
+        software.fence()
+
+    scenario.phase(table, [], flags=NO_LOOKUPS, routes_checked=False)
+
+    # a copy whose first line write is staged and waits for a slot
+    scenario.phase(lambda: (software.emit(word_copy(LEAF, 0, 0x40, 0x61, 3)), software.fence()), [],
+                   routes_checked=False)
+
+    # two commits: the first waits for a slot, the second in the engine behind it
+    def commits():
+        for index in (3, 4):
+            software.emit(word_mpivot(index, pack_pivot(1, rng.getrandbits(KEY_BITS), 44, 0x40 + index, 0)))
+        software.emit(word_commit(3))
+        software.emit(word_commit(4))
+        software.fence()
+
+    scenario.phase(commits, [], routes_checked=False)
+
+    # a master line whose second payload word the bench holds back
+    scenario.phase(lambda: (software.emit(word_mline(L2_BANK0, 0x66, rng.getrandbits(128))), software.fence()), [],
+                   routes_checked=False)
+    for memory, address in DEBUG_PLACES:
+        scenario.watch(memory, address)
+    return scenario
+
+
+def debug_cut():
+    """A long stream of rebuilds, with master lines for debug reads that it never touches."""
+    scenario = Scenario("debug_cut", 28)
+    scenario.setup()
+    software = scenario.software
+    rng = scenario.rng
+    places = ((L1, 0xF9), (L2_BANK0, 0xFA), (L2_BANK1, 0xFB), (LEAF, 0xFC), (PIVOT_MEMORY, 0x1E))
+    written = {}
+
+    def lines():
+        for memory, address in places[:4]:
+            written[(memory, address)] = rng.getrandbits(64 if memory == LEAF else 128)
+            software.emit(word_mline(memory, address, written[(memory, address)]))
+        written[(PIVOT_MEMORY, 0x1E)] = pack_pivot(0, rng.getrandbits(KEY_BITS), 41, 0x7E, 1)
+        software.emit(word_mpivot(0x1E, written[(PIVOT_MEMORY, 0x1E)]))
+        software.fence()
+
+    scenario.phase(lines, [], flags=NO_LOOKUPS, routes_checked=False)
+
+    # Only key 0 is looked up, which no route covers, since each phase holds
+    # far more commits than the lookup checks follow.
+    def rebuilds():
+        for index in sorted(scenario.pivots()):
+            software.rebuild(index)
+        software.fence()
+
+    for _ in range(3):
+        scenario.phase(rebuilds, [], routes_checked=False)
+    for memory, address in places:
+        if scenario.engine.master.read(memory, address) != written[(memory, address)]:
+            raise AssertionError("debug_cut: the rebuilds overwrote master %d:%02x" % (memory, address))
+        scenario.watch(memory, address)
+    return scenario
+
+
+def fence_only(name, seed):
+    """A run whose checks need no table: one fence."""
+    scenario = Scenario(name, seed)
+    scenario.phase(lambda: scenario.software.fence(), [], flags=NO_LOOKUPS, routes_checked=False)
+    return scenario
+
+
+def reset_response():
+    return fence_only("reset_response", 29)
+
+
+def idle_after_reset():
+    return fence_only("idle_after_reset", 30)
+
+
 # commit_delay has no run of its own: the late-change revision's workload run reads it.
 RUNS = [workload, split_merge, interlock, slot_errors, tag_installed, queue_full, apb, core_reset, apb_reset,
-        random_mix, idle_commit, pivot_select, commit_delay]
+        random_mix, idle_commit, pivot_select, commit_delay, slot_spacing, held_write, spaced_update, debug_wait,
+        debug_cut, reset_response, idle_after_reset]
 
 
 def main(arguments):
