@@ -8,7 +8,7 @@
  
    // Phase flags, with the lookup pipes in bits 7:4 and a reset or lookup
    // offset in 15:8. Bit 37 of the phase word marks a phase whose lookups come
-@@ -249,6 +250,11 @@
+@@ -250,6 +251,11 @@
    int phase_index [MAX_PHASE_IDS];
    bit commit_cycle [WATCHDOG_CYCLES + 1];
    bit idle_commits = 1'b0;
@@ -20,7 +20,7 @@
    int idle_cycle_commits = 0;
    bit versions_checked = 1'b0;
    // The bounds of the loops over these records are variables, so that the
-@@ -322,6 +328,8 @@
+@@ -336,6 +342,8 @@
          return counted_left[pipe] > 0;
        MODE_TIMED:
          return slot_cycle(at + lookup_offset);
@@ -29,7 +29,7 @@
        default:
          return 1'b0;
      endcase
-@@ -371,8 +379,10 @@
+@@ -385,8 +393,10 @@
      present = slot & ~valid;
      if (present != 4'h0 && present != 4'hF)
        exp_errors |= ERR_SLOT_MISMATCH;
@@ -41,7 +41,7 @@
  
      for (int pipe = 0; pipe < 4; pipe++) begin
        taken = valid[pipe] && !slot[pipe] && !(cycle >= no_take_from && cycle <= no_take_until);
-@@ -624,7 +634,8 @@
+@@ -641,7 +651,8 @@
      end
  
      // results per frame, counted at the result pins
@@ -51,7 +51,7 @@
        window_steady = full_since >= 0 && full_since <= cycle - FRAME + 1 - LATENCY - 1;
        if (window_steady) begin
          steady_windows++;
-@@ -643,6 +654,8 @@
+@@ -660,6 +671,8 @@
        if (upd_gap_watch && upd_last_accept >= 0 && cycle - upd_last_accept > upd_max_gap)
          upd_max_gap = int'(cycle - upd_last_accept);
        upd_last_accept = cycle;
@@ -60,7 +60,7 @@
        upd_pos++;
      end else if (upd_ready !== 1'b0 && upd_ready !== 1'b1) begin
        fail("upd_ready is unknown");
-@@ -839,6 +852,7 @@
+@@ -856,6 +869,7 @@
      phase_id++;
      if (phase_id < MAX_PHASE_IDS)
        phase_index[phase_id] = index;
@@ -68,7 +68,7 @@
      lookup_start = int'(entry[111:96]);
      lookup_count = int'(entry[95:80]);
      for (int pipe = 0; pipe < 4; pipe++)
-@@ -949,11 +963,13 @@
+@@ -966,11 +980,13 @@
    endtask
  
    task automatic start_bench();
@@ -83,7 +83,7 @@
      for (int pipe = 0; pipe < 4; pipe++) begin
        req_key[pipe] = '0;
        req_tag[pipe] = '0;
-@@ -1037,6 +1053,141 @@
+@@ -1062,6 +1078,141 @@
        run_phase(index, exact_cycles);
    endtask
  
@@ -225,7 +225,7 @@
    task automatic test_slot_errors();
      logic [31:0] value;
      longint writes_before;
-@@ -1479,6 +1630,7 @@
+@@ -1504,6 +1655,7 @@
    task automatic test_idle_commit();
      logic [31:0] value;
      bit revised;
@@ -233,7 +233,7 @@
  
      write_reg(CTRL, 32'h3);
      read_reg(CTRL, value);
-@@ -1500,6 +1652,27 @@
+@@ -1525,6 +1677,27 @@
        fail("late-change revision: no commit took effect in an idle cycle");
      $display("idle_commit: %0d table changes inside a frame, %0d commits placed in an idle cycle",
               mid_frame_switches, idle_cycle_commits);
@@ -261,7 +261,7 @@
    endtask
  
    task automatic test_random(input int seed);
-@@ -1528,7 +1701,7 @@
+@@ -2190,7 +2363,7 @@
      start_bench();
      case (test_name)
        "workload":

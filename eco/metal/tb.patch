@@ -1,6 +1,6 @@
 --- a/tb/alpm_tb.sv
 +++ b/tb/alpm_tb.sv
-@@ -281,6 +281,8 @@
+@@ -282,6 +282,8 @@
    longint apb_reset_f = -1;
    longint apb_reset_e = -1;
    int apb_max_wait = 0;
@@ -9,7 +9,7 @@
  
    logic [4:0] exp_errors = '0;
    longint exp_line_writes = 0;
-@@ -711,6 +713,7 @@
+@@ -728,6 +730,7 @@
      end
      if (waited > apb_max_wait)
        apb_max_wait = waited;
@@ -17,7 +17,7 @@
      read_data = apb_prdata;
      error = apb_pslverr;
      @(posedge apb_pclk);
-@@ -980,6 +983,31 @@
+@@ -1005,6 +1008,31 @@
      apb_checking = 1'b1;
    endtask
  
@@ -49,7 +49,7 @@
    // end of run
  
    task automatic final_checks();
-@@ -1216,13 +1244,13 @@
+@@ -1241,13 +1269,13 @@
      write_reg(CTRL, 32'h1);
      expect_reg(CTRL, 32'h1, "CTRL after writing 1");
  
@@ -70,7 +70,7 @@
      expect_reg(ID, 32'h414C504D, "ID after a write");
      expect_reg(STATUS, 32'h2, "STATUS after a write");
      expect_reg(LINE_WRITES, 32'h0, "LINE_WRITES after a write");
-@@ -1258,6 +1286,210 @@
+@@ -1283,6 +1311,210 @@
      expect_reg(STATUS, 32'h2, "STATUS when idle");
    endtask
  
@@ -281,7 +281,7 @@
    task automatic expect_every_counter(input bit nonzero, input string what);
      logic [11:0] counters [4];
      logic [31:0] value;
-@@ -1524,7 +1756,10 @@
+@@ -2186,7 +2418,10 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -293,7 +293,7 @@
      start_bench();
      case (test_name)
        "workload":
-@@ -1535,8 +1770,12 @@
+@@ -2197,8 +2432,12 @@
          test_slot_errors();
        "queue_full":
          test_queue_full();
@@ -307,7 +307,7 @@
        "core_reset":
          test_core_reset();
        "apb_reset":
-@@ -1545,6 +1784,8 @@
+@@ -2219,6 +2458,8 @@
          test_random(seed);
        "idle_commit":
          test_idle_commit();
