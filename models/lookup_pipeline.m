@@ -1,11 +1,10 @@
 -- Lookup pipeline of one slice against the engine's slot and idle-cycle writes, cycle by cycle
 
 const
-  PERIOD: 16;
   STAGES: 14;
   ENTRIES: 2;
   TAGS: 2;
-  LEVELS: 3;
+  MEMORIES: 4;
   ITEMS: 3;
   WORK_DEPTH: 2;
   IN_FLIGHT: 2;
@@ -22,18 +21,27 @@ const
   -- 0 removes the hold, to show what it protects
   HOLD: 1;
 
+  -- 0 lets a line write issue before the last write to its memory has landed, to show what the spacing protects
+  SPACING: 1;
+
+  -- 1 writes each memory's write register with the first slot bubble that passes (wrong on purpose)
+  ANY_BUBBLE: 0;
+
   -- 0 leaves issue order unchecked, so that an order fault shows its effect on lookups
   CHECK_ORDER: 1;
 
   -- 1 also fails a line write that issues while any lookup in flight carries its version
   STRICT: 0;
 
+  -- 1 also proves that the work can drain from every state, which takes three times as long
+  DRAIN: 0;
+
 type
-  Phase: 0..PERIOD-1;
   Stage: 0..STAGES-1;
   Entry: 0..ENTRIES-1;
   Tag: 0..TAGS-1;
-  Level: 0..LEVELS-1;
+  Memory: 0..MEMORIES-1;
+  Due: 1..9;
   Build: 0..2;
   RecordId: 0..ITEMS+1;
   Sequence: 0..ITEMS;
@@ -41,20 +49,26 @@ type
   PivotRecord: record
     valid: boolean;
     tag: Tag;
-    expected: array [Level] of Build;
+    expected: array [Memory] of Build;
+  end;
+
+  LineData: record
+    tag: Tag;
+    build: Build;
   end;
 
   LineWrite: record
     tag: Tag;
-    level: Level;
+    memory: Memory;
     build: Build;
   end;
 
   -- A lookup has seen from its cycle 0 until its select and selected after it.
+  -- Passed holds, for each memory, the last line write issued after the lookup was taken.
   Lookup: record
     seen: array [Entry] of RecordId;
     selected: RecordId;
-    passed: LineWrite;
+    passed: array [Memory] of LineData;
   end;
 
   ItemKind: enum { LINE_WRITE, PIVOT_COMMIT };
@@ -65,7 +79,6 @@ type
     line: LineWrite;
     entry: Entry;
     pivot_id: RecordId;
-    holds: 0..2;
   end;
 
   PivotWrite: record
@@ -73,19 +86,19 @@ type
     pivot_id: RecordId;
   end;
 
-  LineBuilds: array [Level] of array [Tag] of Build;
+  LineBuilds: array [Memory] of array [Tag] of Build;
   PivotTable: array [Entry] of RecordId;
 
 var
-  phase: Phase;
-
   -- slice
   pipe: array [Stage] of Lookup;
+  bubble: array [Stage] of boolean;
   pivot: PivotTable;
   lines: LineBuilds;
   pivot_edge: PivotWrite;
   line_edge: LineWrite;
-  line_age: 2..11;
+  write_register: array [Memory] of LineData;
+  due: array [Memory] of array [Due] of boolean;
   hz_tag_edge: Tag;
   hz_conflict: boolean;
   hz_compared: Tag;
@@ -101,6 +114,8 @@ var
   issued: Sequence;
   pivot_top: PivotWrite;
   line_top: LineWrite;
+  land_wait: array [Memory] of 0..7;
+  hold_age: 0..STAGES;
   hz_tag_top: Tag;
   captured_idle: boolean;
 
@@ -120,13 +135,18 @@ begin
   return pivots[0];
 end;
 
+function occupied(k: Stage): boolean;
+begin
+  return !isundefined(pipe[k].selected) | !isundefined(pipe[k].seen[0]);
+end;
+
 -- The lookup in its last stage leaves at the end of this cycle.
 function in_flight(): 0..STAGES;
 var count: 0..STAGES;
 begin
   count := 0;
   for k: Stage do
-    if k < STAGES-1 & (!isundefined(pipe[k].selected) | !isundefined(pipe[k].seen[0])) then
+    if k < STAGES-1 & occupied(k) then
       count := count + 1;
     end;
   endfor;
@@ -141,9 +161,36 @@ begin
   return build + 1;
 end;
 
-function read_cycle(level: Level): Stage;
+-- stages from the write register's load to the write
+function delay(memory: Memory): Due;
 begin
-  return 5 + 3 * level;
+  if memory = 0 then
+    return 3;
+  elsif memory = 3 then
+    return 9;
+  end;
+  return 6;
+end;
+
+function read_cycle(memory: Memory): Stage;
+begin
+  return 2 + delay(memory);
+end;
+
+-- The L2 node of tag t sits in bank t.
+function reads(memory: Memory; tag: Tag): boolean;
+begin
+  return memory = 0 | memory = 3 | memory = 1 + tag % 2;
+end;
+
+function line_in_work(): boolean;
+begin
+  return exists i: 0..WORK_DEPTH-1 do i < pending & work[i].kind = LINE_WRITE endexists;
+end;
+
+function commit_in_work(): boolean;
+begin
+  return exists i: 0..WORK_DEPTH-1 do i < pending & work[i].kind = PIVOT_COMMIT endexists;
 end;
 
 procedure pop_item();
@@ -162,7 +209,6 @@ begin
   end;
   work[pending] := item;
   work[pending].sequence := decoded;
-  work[pending].holds := 0;
   pending := pending + 1;
   decoded := decoded + 1;
   items_left := items_left - 1;
@@ -192,11 +238,13 @@ begin
     error "line write issues while the last one is still on its way";
   end;
   line_top := item.line;
+  undefine hold_age;
 
   -- Every lookup in flight was taken before this slot and must never see the new line.
   for k: Stage do
-    if !isundefined(pipe[k].selected) | !isundefined(pipe[k].seen[0]) then
-      pipe[k].passed := item.line;
+    if occupied(k) then
+      pipe[k].passed[item.line.memory].tag := item.line.tag;
+      pipe[k].passed[item.line.memory].build := item.line.build;
       if STRICT = 1 & !isundefined(pipe[k].selected) then
         assert !(records[pipe[k].selected].valid & records[pipe[k].selected].tag = item.line.tag)
           "strict: line write issues while a lookup in flight carries its version";
@@ -206,27 +254,38 @@ begin
   issued := issued + 1;
 end;
 
--- software side, already decoded into work items
+-- A lookup taken before the first hold can carry the version until it leaves the pipeline.
+procedure note_hold();
+begin
+  if isundefined(hold_age) then
+    hold_age := 0;
+  else
+    assert hold_age < STAGES "deadlock: line write held again 14 cycles after its first hold";
+  end;
+end;
 
-ruleset tag: Tag; level: Level do
+-- engine staging, in queue order
+
+ruleset tag: Tag; memory: Memory do
   rule "decode line write"
-    items_left > 0 & pending < WORK_DEPTH & !installed(table, tag)
+    items_left > 0 & pending < WORK_DEPTH & !installed(table, tag) & !line_in_work()
+    & isundefined(line_top.tag) & isundefined(line_edge.tag)
   ==>
   var item: WorkItem;
   begin
     undefine item;
-    copied[level][tag] := next_build(copied[level][tag]);
+    copied[memory][tag] := next_build(copied[memory][tag]);
     item.kind := LINE_WRITE;
     item.line.tag := tag;
-    item.line.level := level;
-    item.line.build := copied[level][tag];
+    item.line.memory := memory;
+    item.line.build := copied[memory][tag];
     push_item(item);
   end;
 end;
 
 ruleset entry: Entry; valid: boolean; tag: Tag do
   rule "decode commit"
-    items_left > 0 & pending < WORK_DEPTH & (valid | tag = 0)
+    items_left > 0 & pending < WORK_DEPTH & !commit_in_work() & (valid | tag = 0)
   ==>
   var item: WorkItem;
       id: RecordId;
@@ -234,11 +293,13 @@ ruleset entry: Entry; valid: boolean; tag: Tag do
     id := ITEMS + 2 - items_left;
     records[id].valid := valid;
     records[id].tag := tag;
-    for l: Level do
-      records[id].expected[l] := copied[l][tag];
-    endfor;
-    if !valid then
-      undefine records[id].expected;
+    undefine records[id].expected;
+    if valid then
+      for m: Memory do
+        if reads(m, tag) then
+          records[id].expected[m] := copied[m][tag];
+        end;
+      endfor;
     end;
     undefine item;
     item.kind := PIVOT_COMMIT;
@@ -251,28 +312,34 @@ end;
 
 -- one clock cycle
 
-ruleset request: boolean; others: boolean do
+ruleset request: boolean; others: boolean; slot: boolean do
   rule "cycle"
-    (phase != 0 | (!request & !others)) & (IDLE_COMMIT = 1 | !others)
+    (!slot | (!request & !others)) & (IDLE_COMMIT = 1 | !others)
     & (!request | in_flight() < IN_FLIGHT)
   ==>
   var idle: boolean;
       conflict: boolean;
-      eligible: boolean;
-      found: boolean;
+      held: boolean;
+      armed: boolean;
+      spaced: boolean;
       captured: boolean;
+      load: boolean;
+      busy: boolean;
       tag: Tag;
       selected: RecordId;
   begin
     -- The decision below reads these registers as they stand during this cycle.
-    eligible := false;
-    found := false;
+    held := HOLD = 1 & hz_conflict;
+    armed := false;
+    spaced := true;
     for i: 0..WORK_DEPTH-1 do
-      if i < pending & !found then
+      if i < pending then
         if work[i].kind = LINE_WRITE then
-          found := true;
           if !isundefined(hz_compared) then
-            eligible := hz_compared = work[i].line.tag & !(HOLD = 1 & hz_conflict);
+            armed := hz_compared = work[i].line.tag;
+          end;
+          if SPACING = 1 then
+            spaced := land_wait[work[i].line.memory] = 0;
           end;
         end;
       end;
@@ -282,11 +349,14 @@ ruleset request: boolean; others: boolean do
       captured := captured_idle;
     end;
 
-    -- request at the pins
+    -- request or slot at the pins
     if request then
       for e: Entry do
         pipe[0].seen[e] := 0;
       endfor;
+    end;
+    if ANY_BUBBLE = 1 then
+      bubble[0] := slot;
     end;
 
     -- compare and select
@@ -300,27 +370,29 @@ ruleset request: boolean; others: boolean do
       selected := winner(pivot);
       undefine pipe[3].seen;
       pipe[3].selected := selected;
-      if STRICT = 1 & !isundefined(pipe[3].passed.tag) & records[selected].valid then
-        assert records[selected].tag != pipe[3].passed.tag
-          "strict: line write issues while a lookup in flight carries its version";
+      if STRICT = 1 & records[selected].valid then
+        for m: Memory do
+          if !isundefined(pipe[3].passed[m].tag) then
+            assert records[selected].tag != pipe[3].passed[m].tag
+              "strict: line write issues while a lookup in flight carries its version";
+          end;
+        endfor;
       end;
     end;
 
     -- line reads
-    for l: Level do
-      alias reader: pipe[read_cycle(l)] do
+    for m: Memory do
+      alias reader: pipe[read_cycle(m)] do
         if !isundefined(reader.selected) then
           if records[reader.selected].valid then
             tag := records[reader.selected].tag;
-            if !isundefined(line_edge.tag) then
-              if line_edge.level = l & line_age = read_cycle(l) then
-                error "lookup and line write meet at one memory";
+            if reads(m, tag) then
+              assert lines[m][tag] = records[reader.selected].expected[m]
+                "data: lookup reads a line built for another version";
+              if !isundefined(reader.passed[m].tag) then
+                assert !(reader.passed[m].tag = tag & reader.passed[m].build = lines[m][tag])
+                  "ownership: lookup reads a line rewritten after it was taken";
               end;
-            end;
-            assert lines[l][tag] = records[reader.selected].expected[l] "data: lookup reads a line built for another version";
-            if !isundefined(reader.passed.tag) then
-              assert !(reader.passed.tag = tag & reader.passed.level = l & reader.passed.build = lines[l][tag])
-                "ownership: lookup reads a line rewritten after it was taken";
             end;
           end;
         end;
@@ -344,6 +416,7 @@ ruleset request: boolean; others: boolean do
     if !isundefined(hz_tag_top) then
       hz_tag_edge := hz_tag_top;
     end;
+
     -- valid capture
     if LATE_DECISION = 1 then
       captured_idle := !request & !others;
@@ -356,45 +429,86 @@ ruleset request: boolean; others: boolean do
     pivot_edge := pivot_top;
     undefine pivot_top;
 
-    -- line writes land at the end of cycles 5, 8 and 11
-    if !isundefined(line_edge.tag) then
-      if line_age = read_cycle(line_edge.level) then
-        lines[line_edge.level][line_edge.tag] := line_edge.build;
-        undefine line_edge;
-        undefine line_age;
+    -- write registers beside the memories, loaded at the end of cycle 2
+    for m: Memory do
+      load := !isundefined(line_edge.tag);
+      if load then
+        load := line_edge.memory = m;
+      end;
+
+      if ANY_BUBBLE = 1 then
+        if bubble[read_cycle(m)] & !isundefined(write_register[m].tag) then
+          if occupied(read_cycle(m)) then
+            error "lookup and line write meet at one memory";
+          end;
+          lines[m][write_register[m].tag] := write_register[m].build;
+          undefine write_register[m];
+        end;
       else
-        line_age := line_age + 1;
+        if due[m][delay(m)] then
+          if occupied(read_cycle(m)) then
+            error "lookup and line write meet at one memory";
+          end;
+          lines[m][write_register[m].tag] := write_register[m].build;
+        end;
+        busy := false;
+        for d := delay(m) to 2 by -1 do
+          due[m][d] := due[m][d-1];
+          busy := busy | due[m][d];
+        endfor;
+        due[m][1] := load;
+        if !busy then
+          undefine write_register[m];
+        end;
+      end;
+
+      if load then
+        write_register[m].tag := line_edge.tag;
+        write_register[m].build := line_edge.build;
+      end;
+    endfor;
+
+    -- spacing by memory at the top
+    if SPACING = 1 then
+      for m: Memory do
+        if land_wait[m] != 0 then
+          land_wait[m] := land_wait[m] - 1;
+        end;
+      endfor;
+      if !isundefined(line_top.tag) then
+        land_wait[line_top.memory] := delay(line_top.memory) - 2;
       end;
     end;
+
+    undefine line_edge;
     if !isundefined(line_top.tag) then
       line_edge := line_top;
-      line_age := 2;
-      undefine line_top;
     end;
+    undefine line_top;
 
     -- decision register
-    if phase = 0 then
+    if slot then
       if pending > 0 & work[0].kind = PIVOT_COMMIT then
         issue_commit(work[0]);
         pop_item();
-        if pending > 0 & work[0].kind = LINE_WRITE then
-          if eligible then
+        if pending > 0 & work[0].kind = LINE_WRITE & armed & spaced then
+          if held then
+            note_hold();
+          else
             issue_line_write(work[0]);
             pop_item();
-          else
-            work[0].holds := work[0].holds + 1;
           end;
         end;
-      elsif pending > 0 then
-        if eligible then
+      elsif pending > 0 & armed & spaced then
+        if held then
+          note_hold();
+        else
           issue_line_write(work[0]);
           pop_item();
           if pending > 0 & work[0].kind = PIVOT_COMMIT then
             issue_commit(work[0]);
             pop_item();
           end;
-        else
-          work[0].holds := work[0].holds + 1;
         end;
       end;
     elsif IDLE_COMMIT = 1 then
@@ -412,11 +526,16 @@ ruleset request: boolean; others: boolean do
         pop_item();
       end;
     end;
+    if !isundefined(hold_age) then
+      if hold_age < STAGES then
+        hold_age := hold_age + 1;
+      end;
+    end;
 
     -- pending version towards the slices
     undefine hz_tag_top;
     for i: 0..WORK_DEPTH-1 do
-      if isundefined(hz_tag_top) & i < pending then
+      if i < pending then
         if work[i].kind = LINE_WRITE then
           hz_tag_top := work[i].line.tag;
         end;
@@ -428,26 +547,27 @@ ruleset request: boolean; others: boolean do
       pipe[k] := pipe[k-1];
     endfor;
     undefine pipe[0];
-
-    if phase = PERIOD-1 then
-      phase := 0;
-    else
-      phase := phase + 1;
+    if ANY_BUBBLE = 1 then
+      for k := read_cycle(3) to 1 by -1 do
+        bubble[k] := bubble[k-1];
+      endfor;
+      bubble[0] := false;
     end;
   end;
 end;
 
 startstate
 begin
-  phase := 1;
   undefine pipe;
+  undefine bubble;
   undefine work;
   undefine records;
   undefine pivot_top;
   undefine pivot_edge;
   undefine line_top;
   undefine line_edge;
-  undefine line_age;
+  undefine write_register;
+  undefine hold_age;
   undefine hz_tag_top;
   undefine hz_tag_edge;
   undefine hz_compared;
@@ -456,22 +576,35 @@ begin
   if LATE_DECISION = 1 then
     captured_idle := false;
   end;
+  if ANY_BUBBLE = 1 then
+    for k := 0 to read_cycle(3) do
+      bubble[k] := false;
+    endfor;
+  end;
+  for m: Memory do
+    land_wait[m] := 0;
+    for d: Due do
+      due[m][d] := false;
+    endfor;
+  endfor;
 
   records[0].valid := false;
   records[0].tag := 0;
   records[1].valid := true;
   records[1].tag := 0;
-  for l: Level do
-    records[1].expected[l] := 0;
+  for m: Memory do
+    if reads(m, 0) then
+      records[1].expected[m] := 0;
+    end;
   endfor;
   pivot[0] := 1;
   pivot[1] := 0;
   table := pivot;
 
-  for l: Level do
+  for m: Memory do
     for t: Tag do
-      lines[l][t] := 0;
-      copied[l][t] := 0;
+      lines[m][t] := 0;
+      copied[m][t] := 0;
     endfor;
   endfor;
 
@@ -481,5 +614,5 @@ begin
   issued := 0;
 end;
 
-invariant "deadlock: a held line write issues at the next slot"
-  forall i: 0..WORK_DEPTH-1 do i < pending -> work[i].holds <= 1 endforall;
+liveness "deadlock: work can drain"
+  DRAIN = 0 | pending = 0;

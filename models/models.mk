@@ -5,14 +5,15 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 4
-MODEL_TIMEOUT := 600
+MODEL_TIMEOUT := 300
 
 # Each run: source model, constants changed from the file, and either "pass"
 # or the property that the run must fail on.
 MODEL_RUNS := \
   messages_base messages_late_change messages_overtake \
   pipeline_base pipeline_late_change pipeline_no_hold pipeline_uncovered \
-  pipeline_late_decision pipeline_overtake pipeline_overtake_effect
+  pipeline_late_decision pipeline_overtake pipeline_overtake_effect \
+  pipeline_no_spacing pipeline_any_bubble
 
 messages_base_SOURCE := update_messages
 messages_base_SET :=
@@ -27,7 +28,7 @@ messages_overtake_SET := IDLE_COMMIT=1 OVERTAKE=1
 messages_overtake_EXPECT := order: commit overtakes an earlier item
 
 pipeline_base_SOURCE := lookup_pipeline
-pipeline_base_SET :=
+pipeline_base_SET := DRAIN=1
 pipeline_base_EXPECT := pass
 
 pipeline_late_change_SOURCE := lookup_pipeline
@@ -53,6 +54,16 @@ pipeline_overtake_EXPECT := order: commit overtakes an earlier item
 pipeline_overtake_effect_SOURCE := lookup_pipeline
 pipeline_overtake_effect_SET := IDLE_COMMIT=1 OVERTAKE=1 CHECK_ORDER=0
 pipeline_overtake_effect_EXPECT := data: lookup reads a line built for another version
+
+pipeline_no_spacing_SOURCE := lookup_pipeline
+pipeline_no_spacing_SET := SPACING=0
+pipeline_no_spacing_EXPECT := data: lookup reads a line built for another version
+
+# One lookup in flight and two work items keep this search short; its
+# counterexample needs no more.
+pipeline_any_bubble_SOURCE := lookup_pipeline
+pipeline_any_bubble_SET := ANY_BUBBLE=1 SPACING=0 IN_FLIGHT=1 ITEMS=2
+pipeline_any_bubble_EXPECT := data: lookup reads a line built for another version
 
 .PHONY: model model-tools $(addprefix model-,$(MODEL_RUNS))
 
@@ -83,6 +94,7 @@ model-$(1): model-tools
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
 	states=$$$$(grep -o '^[[:space:]]*[0-9]* states' $(MODEL_BUILD)/$(1).log | tr -dc 0-9); \
+	rules=$$$$(grep -o '[0-9]* rules fired' $(MODEL_BUILD)/$(1).log | tail -1 | tr -dc 0-9); \
 	if [ "$$$$status" = 124 ]; then \
 	  echo "model $(1): timed out after $(MODEL_TIMEOUT) s"; exit 1; \
 	elif [ "$(value $(1)_EXPECT)" = pass ]; then \
@@ -94,7 +106,7 @@ model-$(1): model-tools
 	    echo "model $(1): expected to fail on '$(value $(1)_EXPECT)', but did not"; exit 1; fi; \
 	  outcome="failed as expected ($(value $(1)_EXPECT))"; \
 	fi; \
-	printf '%-26s %10s states %5s s  %s\n' $(1) "$$$$states" "$$$$seconds" "$$$$outcome" \
+	printf '%-26s %10s states %11s rules %4s s  %s\n' $(1) "$$$$states" "$$$$rules" "$$$$seconds" "$$$$outcome" \
 	  | tee $(MODEL_BUILD)/$(1).result
 endef
 
