@@ -384,7 +384,11 @@ write reaches that memory, and one taken after it reads the new pivots and
 lines. The protocol models (see *Protocol models*) pass with the hold removed,
 and they show that lookups taken in cycles -4 to -1, which the interlock does
 not cover, can carry a version whose line the same slot rewrites, without
-harm. The hold is kept as a second line of defence, so that a later change to
+harm. With slots at any spacing they also show that this rests on each line
+write landing with its own slot's bubble. A write that lands with an earlier
+slot's bubble, or that a later write to the same memory replaces in the write
+register, is read by a lookup that still carries the old version. The hold
+is kept as a second line of defence, so that a later change to
 the write timing cannot make a lookup read a line of another version.
 
 The decision has to be registered in the slot's own cycle, because one cycle
