@@ -47,8 +47,8 @@ set budget [dict get {
 # counts from the top's earlier clock, so theirs is negative. A negative result
 # budget means the top needs the results held past the slice's clock.
 set hold_budget [dict get {
-  1125 {request -20 result -5 line_data 45 pivot_data 50 broadcast_control 65 tag 75 conflict 40 reset 70 scan_in 35 scan_out 40}
-  1250 {request -20 result 0 line_data 45 pivot_data 60 broadcast_control 60 tag 70 conflict 50 reset 45 scan_in 25 scan_out 40}
+  1125 {request -20 result -5 line_data 45 pivot_data 50 broadcast_control 65 tag 75 conflict 15 reset 70 scan_in 35 scan_out 40}
+  1250 {request -20 result 0 line_data 45 pivot_data 60 broadcast_control 60 tag 70 conflict 25 reset 45 scan_in 25 scan_out 40}
 } $grade]
 set broadcast_control [get_ports {bc_line_addr* bc_line_mem* bc_line_we bc_pivot_index* bc_pivot_we}]
 

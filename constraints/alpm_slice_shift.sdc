@@ -32,8 +32,8 @@ set outputs [all_outputs]
 # chain links in both, and scan_en is timed in this mode only.
 set grade $::env(ALPM_GRADE)
 set hold_budget [dict get {
-  1125 {request -20 result -5 line_data 45 pivot_data 50 broadcast_control 65 tag 75 conflict 40 reset 70 scan_in 35 scan_en 55 scan_out 40}
-  1250 {request -20 result 0 line_data 45 pivot_data 60 broadcast_control 60 tag 70 conflict 50 reset 45 scan_in 25 scan_en 55 scan_out 40}
+  1125 {request -20 result -5 line_data 45 pivot_data 50 broadcast_control 65 tag 75 conflict 15 reset 70 scan_in 35 scan_en 55 scan_out 40}
+  1250 {request -20 result 0 line_data 45 pivot_data 60 broadcast_control 60 tag 70 conflict 25 reset 45 scan_in 25 scan_en 55 scan_out 40}
 } $grade]
 
 # Data ports, chains and the scan enable

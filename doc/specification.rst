@@ -1034,7 +1034,9 @@ rounded down to 5 ps. An output's figure is the largest minimum output delay
 that the top's capturing registers allow. The same figures stand in both
 modes, since the top's drivers and clock tree are the same in shift, and the
 slice's hold repair sees both modes. They were derived from release 1.2's
-layouts by ``make port-budgets``.
+layouts by ``make port-budgets``, except ``hz_conflict``, whose figures come
+from the layouts of the mended line-write path (32.6 and 43.3 ps in flat
+timing).
 
 .. list-table::
    :header-rows: 1
@@ -1079,8 +1081,8 @@ layouts by ``make port-budgets``.
      - The interlock's tag registers
    * - ``hz_conflict``
      - out
-     - 40 ps
-     - 50 ps
+     - 15 ps
+     - 25 ps
      - The conflict register in the slot decision
    * - ``rst_n``
      - in
