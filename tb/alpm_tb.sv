@@ -308,6 +308,10 @@ module alpm_tb;
   longint last_planned = -1;
   bit watching = 1'b0;
 
+  // Cycles in which every pipe looks up its phase's second entry
+  longint quiet_from = 0;
+  longint quiet_until = -1;
+
   function automatic bit slot_cycle(input longint at);
     if (slots_planned)
       return at >= 0 && at <= WATCHDOG_CYCLES && slot_planned[at];
@@ -405,6 +409,8 @@ module alpm_tb;
           else
             entry_position[pipe] = (entry_position[pipe] + 1) % lookup_count;
           line = lookup_table[lookup_start + entry_position[pipe]];
+          if (cycle >= quiet_from && cycle <= quiet_until)
+            line = lookup_table[lookup_start + 1];
         end else begin
           line = '0;
         end
@@ -1595,13 +1601,15 @@ module alpm_tb;
   longint item_last_old [MAX_ITEMS];
   longint item_first_new [MAX_ITEMS];
   bit item_stray [MAX_ITEMS];
+  longint item_slot [MAX_ITEMS];
+  string second_item = "the held line write";
   bit carried [WATCHDOG_CYCLES + 1];
 
   function automatic string item_name(input int item);
     if (watch_held && item == 0)
       return "the commit";
     if (watch_held)
-      return "the held line write";
+      return second_item;
     return $sformatf("line write %0d of %0d", item + 1, watch_count);
   endfunction
 
@@ -1692,6 +1700,7 @@ module alpm_tb;
     previous_line = 1'b0;
     for (int item = 0; item < watch_count; item++) begin
       line = !(watch_held && item == 0);
+      item_slot[item] = -1;
       if (item_first_new[item] < 0) begin
         fail($sformatf("%s: %s was lost, no lookup after it gave its new result %05x; every line write lands with its own slot's bubble",
                        what, item_name(item), item_new[item]));
@@ -1712,6 +1721,7 @@ module alpm_tb;
         found = at;
       end
       if (found >= 0) begin
+        item_slot[item] = found;
         previous = found;
         previous_line = line;
       end else if (held_at >= 0) begin
@@ -1780,6 +1790,86 @@ module alpm_tb;
     watch_check(what);
     poll_reg(FENCES, exp_fences, 2000, {what, ": FENCES"});
     check_counters(what);
+  endtask
+
+  // Commit and reusing write in one slot
+  //
+  // The phase's words go out while the pipes leave out slots, and its first
+  // commit (of an entry that is never installed) waits in the commit register.
+  // Slot p issues it. The commit behind it, which retires the version that the
+  // line write reuses, is staged only at the end of p + 3, so the slot at
+  // s = p + 3 issues nothing. The next slot comes at s + gap, and two more 24
+  // and 48 cycles later. From a gap of 7 on the write is ready at s + gap as
+  // well, and both must issue there, while lookups taken between s and s + gap
+  // still carry the retired version.
+  //
+  // The pipes look up only the line's own key in cycles s + gap - 14 to
+  // s + gap - 5, because a lookup that carries the retired version there would
+  // hold the write at s + gap.
+  localparam int PAIRED_GAP = 7;
+
+  function automatic string relative_slot(input longint at, input longint slot);
+    if (at < 0)
+      return "no slot";
+    return $sformatf("s + %0d", at - slot);
+  endfunction
+
+  task automatic run_early_phase(input int index);
+    logic [127:0] entry;
+    int gap;
+    int memory;
+    longint first;
+    longint slot;
+    string what;
+
+    entry = phase_table[index + 1];
+    gap = int'(entry[15:8]);
+    memory = int'(entry[31:24]);
+    what = $sformatf("commit and write into %s at a gap of %0d after a slot that issues neither", memory_name(memory),
+                     gap);
+    fail_context = {what, ": "};
+
+    begin_phase(index, 1'b1);
+    watch_begin(1'b1);
+    lookup_mode = MODE_FULL;
+    wait_words_sent(2000);
+    wait_cycles(40);
+    first = cycle + 14;
+    slot = first + 3;
+    quiet_from = slot + gap - 14;
+    quiet_until = slot + gap - 5;
+    plan_slot(first);
+    plan_slot(slot);
+    plan_slot(slot + gap);
+    plan_slot(slot + gap + 24);
+    plan_slot(slot + gap + 48);
+    wait (cycle >= slot + gap + 72);
+    lookup_mode = MODE_OFF;
+    wait_cycles(LATENCY + 4);
+    watching = 1'b0;
+    fail_context = "";
+    watch_check(what);
+    $display("%s: slot s in cycle %0d, commit took effect at %s, line write at %s", what, slot,
+             relative_slot(item_slot[0], slot), relative_slot(item_slot[1], slot));
+
+    // the case must be reached, not only pass
+    if (gap >= PAIRED_GAP && item_slot[0] != slot + gap)
+      fail($sformatf("bench: %s: the commit took effect at cycle %0d, not with the slot at %0d", what,
+                     item_slot[0], slot + gap));
+    if (gap >= PAIRED_GAP && item_slot[1] >= 0 && item_slot[1] != slot + gap)
+      fail($sformatf("bench: %s: the line write took effect at cycle %0d, not with the commit at %0d", what,
+                     item_slot[1], slot + gap));
+    poll_reg(FENCES, exp_fences, 2000, {what, ": FENCES"});
+    check_counters(what);
+  endtask
+
+  task automatic test_early_landing();
+    write_reg(CTRL, 32'h1);
+    run_phase(0, 32);
+    slots_planned = 1'b1;
+    second_item = "the line write";
+    for (int index = 1; index < phase_total; index++)
+      run_early_phase(index);
   endtask
 
   task automatic test_live_lines();
@@ -2207,6 +2297,8 @@ module alpm_tb;
         test_live_lines();
       "spaced_update":
         test_spaced_update();
+      "early_landing":
+        test_early_landing();
       "debug_wait":
         test_debug_wait();
       "debug_cut":

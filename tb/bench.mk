@@ -6,7 +6,7 @@ BENCH_SOURCES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/alpm_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/verilator/Valpm_tb
 BENCH_RUNS := workload split_merge interlock slot_errors tag_installed queue_full apb core_reset apb_reset \
 	random:1 idle_commit pivot_select slot_spacing held_write spaced_update debug_wait debug_cut reset_response \
-	idle_after_reset
+	idle_after_reset early_landing
 BENCH_TIMEOUT := 120
 
 # "random:1" runs as +test=random +seed=1. Lines that start with "- " are the

@@ -1326,10 +1326,60 @@ def idle_after_reset():
     return fence_only("idle_after_reset", 30)
 
 
+# Commit and reusing write in one slot, shortly after a slot that issues neither
+#
+# Entry 9 is never installed, so committing it changes no result. It takes
+# the commit register at the first slot (p), and the commit behind it is
+# staged only at the end of p + 3, so the slot at p + 3 (s) finds nothing
+# ready. The line write follows that commit at p + 10 at the earliest, so both
+# issue together at s + k for k of 7 or more, and for smaller k the commit
+# issues alone at s + k and the write at the next slot.
+PACING_ENTRY = 9
+GAPS = range(1, 11)
+
+
+def early_phase(scenario, table, memory, gap):
+    software = scenario.software
+    engine = scenario.engine
+    counters = (engine.line_writes, engine.commits, engine.fences)
+    target = table.targets[memory][0]
+    keys = [table.carrier_key, target.key]
+    before = [engine.lookup(key) for key in keys]
+    target.writes += 1
+    software.emit(target.master_line())
+    software.emit(word_commit(PACING_ENTRY))
+    retired = table.carrier_switch()
+    software.emit(target.copy(retired))
+    software.fence()
+    engine.drain()
+    after = [engine.lookup(key) for key in keys]
+    for pipe in range(1, 4):
+        if [engine.lookup(key, pipe) for key in keys] != after:
+            raise AssertionError("%s: replicas differ" % scenario.name)
+    if any(old == new for old, new in zip(before, after)) or engine.errors:
+        raise AssertionError("%s: an item does not change its key's result" % scenario.name)
+    start = len(scenario.lookups)
+    for key, old, new in zip(keys, before, after):
+        scenario.lookups.append((key, [result_value(old)] + [result_value(new)] * (STAGES - 1)))
+    scenario.phases.append({
+        "end": len(software.words), "start": start, "count": len(keys),
+        "line_writes": engine.line_writes - counters[0], "commits": engine.commits - counters[1],
+        "fences": engine.fences - counters[2], "errors": 0, "stages": memory, "holds": 0,
+        "flags": gap << OFFSET_SHIFT})
+
+
+def early_landing():
+    scenario, table = live_table("early_landing", 31)
+    for memory in (L1, L2_BANK0, L2_BANK1, LEAF):
+        for gap in GAPS:
+            early_phase(scenario, table, memory, gap)
+    return scenario
+
+
 # commit_delay has no run of its own: the late-change revision's workload run reads it.
 RUNS = [workload, split_merge, interlock, slot_errors, tag_installed, queue_full, apb, core_reset, apb_reset,
         random_mix, idle_commit, pivot_select, commit_delay, slot_spacing, held_write, spaced_update, debug_wait,
-        debug_cut, reset_response, idle_after_reset]
+        debug_cut, reset_response, idle_after_reset, early_landing]
 
 
 def main(arguments):
