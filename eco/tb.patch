@@ -20,7 +20,7 @@
    int idle_cycle_commits = 0;
    bit versions_checked = 1'b0;
    // The bounds of the loops over these records are variables, so that the
-@@ -336,6 +342,8 @@
+@@ -340,6 +346,8 @@
          return counted_left[pipe] > 0;
        MODE_TIMED:
          return slot_cycle(at + lookup_offset);
@@ -29,7 +29,7 @@
        default:
          return 1'b0;
      endcase
-@@ -385,8 +393,10 @@
+@@ -389,8 +397,10 @@
      present = slot & ~valid;
      if (present != 4'h0 && present != 4'hF)
        exp_errors |= ERR_SLOT_MISMATCH;
@@ -41,7 +41,7 @@
  
      for (int pipe = 0; pipe < 4; pipe++) begin
        taken = valid[pipe] && !slot[pipe] && !(cycle >= no_take_from && cycle <= no_take_until);
-@@ -641,7 +651,8 @@
+@@ -647,7 +657,8 @@
      end
  
      // results per frame, counted at the result pins
@@ -51,7 +51,7 @@
        window_steady = full_since >= 0 && full_since <= cycle - FRAME + 1 - LATENCY - 1;
        if (window_steady) begin
          steady_windows++;
-@@ -660,6 +671,8 @@
+@@ -666,6 +677,8 @@
        if (upd_gap_watch && upd_last_accept >= 0 && cycle - upd_last_accept > upd_max_gap)
          upd_max_gap = int'(cycle - upd_last_accept);
        upd_last_accept = cycle;
@@ -60,7 +60,7 @@
        upd_pos++;
      end else if (upd_ready !== 1'b0 && upd_ready !== 1'b1) begin
        fail("upd_ready is unknown");
-@@ -856,6 +869,7 @@
+@@ -862,6 +875,7 @@
      phase_id++;
      if (phase_id < MAX_PHASE_IDS)
        phase_index[phase_id] = index;
@@ -68,7 +68,7 @@
      lookup_start = int'(entry[111:96]);
      lookup_count = int'(entry[95:80]);
      for (int pipe = 0; pipe < 4; pipe++)
-@@ -966,11 +980,13 @@
+@@ -972,11 +986,13 @@
    endtask
  
    task automatic start_bench();
@@ -83,7 +83,7 @@
      for (int pipe = 0; pipe < 4; pipe++) begin
        req_key[pipe] = '0;
        req_tag[pipe] = '0;
-@@ -1062,6 +1078,141 @@
+@@ -1068,6 +1084,141 @@
        run_phase(index, exact_cycles);
    endtask
  
@@ -225,7 +225,7 @@
    task automatic test_slot_errors();
      logic [31:0] value;
      longint writes_before;
-@@ -1504,6 +1655,7 @@
+@@ -1510,6 +1661,7 @@
    task automatic test_idle_commit();
      logic [31:0] value;
      bit revised;
@@ -233,7 +233,7 @@
  
      write_reg(CTRL, 32'h3);
      read_reg(CTRL, value);
-@@ -1525,6 +1677,27 @@
+@@ -1531,6 +1683,27 @@
        fail("late-change revision: no commit took effect in an idle cycle");
      $display("idle_commit: %0d table changes inside a frame, %0d commits placed in an idle cycle",
               mid_frame_switches, idle_cycle_commits);
@@ -261,7 +261,7 @@
    endtask
  
    task automatic test_random(input int seed);
-@@ -2190,7 +2363,7 @@
+@@ -2280,7 +2453,7 @@
      start_bench();
      case (test_name)
        "workload":

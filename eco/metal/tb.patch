@@ -9,7 +9,7 @@
  
    logic [4:0] exp_errors = '0;
    longint exp_line_writes = 0;
-@@ -728,6 +730,7 @@
+@@ -734,6 +736,7 @@
      end
      if (waited > apb_max_wait)
        apb_max_wait = waited;
@@ -17,7 +17,7 @@
      read_data = apb_prdata;
      error = apb_pslverr;
      @(posedge apb_pclk);
-@@ -1005,6 +1008,31 @@
+@@ -1011,6 +1014,31 @@
      apb_checking = 1'b1;
    endtask
  
@@ -49,7 +49,7 @@
    // end of run
  
    task automatic final_checks();
-@@ -1241,13 +1269,13 @@
+@@ -1247,13 +1275,13 @@
      write_reg(CTRL, 32'h1);
      expect_reg(CTRL, 32'h1, "CTRL after writing 1");
  
@@ -70,7 +70,7 @@
      expect_reg(ID, 32'h414C504D, "ID after a write");
      expect_reg(STATUS, 32'h2, "STATUS after a write");
      expect_reg(LINE_WRITES, 32'h0, "LINE_WRITES after a write");
-@@ -1283,6 +1311,210 @@
+@@ -1289,6 +1317,210 @@
      expect_reg(STATUS, 32'h2, "STATUS when idle");
    endtask
  
@@ -281,7 +281,7 @@
    task automatic expect_every_counter(input bit nonzero, input string what);
      logic [11:0] counters [4];
      logic [31:0] value;
-@@ -2186,7 +2418,10 @@
+@@ -2276,7 +2508,10 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -293,7 +293,7 @@
      start_bench();
      case (test_name)
        "workload":
-@@ -2197,8 +2432,12 @@
+@@ -2287,8 +2522,12 @@
          test_slot_errors();
        "queue_full":
          test_queue_full();
@@ -307,7 +307,7 @@
        "core_reset":
          test_core_reset();
        "apb_reset":
-@@ -2219,6 +2458,8 @@
+@@ -2311,6 +2550,8 @@
          test_random(seed);
        "idle_commit":
          test_idle_commit();

@@ -9,7 +9,7 @@
  
    logic [4:0] exp_errors = '0;
    longint exp_line_writes = 0;
-@@ -741,6 +743,7 @@
+@@ -747,6 +749,7 @@
      end
      if (waited > apb_max_wait)
        apb_max_wait = waited;
@@ -17,7 +17,7 @@
      read_data = apb_prdata;
      error = apb_pslverr;
      @(posedge apb_pclk);
-@@ -1021,6 +1024,31 @@
+@@ -1027,6 +1030,31 @@
      apb_checking = 1'b1;
    endtask
  
@@ -49,7 +49,7 @@
    // end of run
  
    task automatic final_checks();
-@@ -1392,13 +1420,13 @@
+@@ -1398,13 +1426,13 @@
      write_reg(CTRL, 32'h1);
      expect_reg(CTRL, 32'h1, "CTRL after writing 1");
  
@@ -70,7 +70,7 @@
      expect_reg(ID, 32'h414C504D, "ID after a write");
      expect_reg(STATUS, 32'h2, "STATUS after a write");
      expect_reg(LINE_WRITES, 32'h0, "LINE_WRITES after a write");
-@@ -1434,6 +1462,210 @@
+@@ -1440,6 +1468,210 @@
      expect_reg(STATUS, 32'h2, "STATUS when idle");
    endtask
  
@@ -281,7 +281,7 @@
    task automatic expect_every_counter(input bit nonzero, input string what);
      logic [11:0] counters [4];
      logic [31:0] value;
-@@ -2359,7 +2591,10 @@
+@@ -2449,7 +2681,10 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -293,7 +293,7 @@
      start_bench();
      case (test_name)
        "workload":
-@@ -2370,8 +2605,12 @@
+@@ -2460,8 +2695,12 @@
          test_slot_errors();
        "queue_full":
          test_queue_full();
@@ -307,7 +307,7 @@
        "core_reset":
          test_core_reset();
        "apb_reset":
-@@ -2392,6 +2631,8 @@
+@@ -2484,6 +2723,8 @@
          test_random(seed);
        "idle_commit":
          test_idle_commit();
