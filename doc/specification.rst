@@ -1288,8 +1288,12 @@ models*. The review findings and the run that covers each are listed in
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a624f9b``. Both levels were routed to GDS and
-run through the whole sign-off with it, and no report asked for an RTL
-change. From then
-on an RTL change needs a reason from a report, a review or a failing test,
-and its commit names that reason.
+The RTL was frozen at commit ``a624f9b``, after both levels had been routed
+to GDS and run through the whole sign-off with it. From then on an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+names that reason. One such change has been made since: commit ``0eb1273``
+mends the line-write path at close slot spacings, the debug read's wait for
+the engine, the core-register responses around both resets and the idle
+count at a reset release, each shown by a failing testbench run. The late
+change and the write-error fix are carried onto it as patches with the same
+function.
