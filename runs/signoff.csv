@@ -139,29 +139,29 @@ alpm_metal,timed_endpoints,11223
 alpm_metal,wire_length_um,187396
 alpm_slice,bench_latency_cycles,14
 alpm_slice,bench_lookups_per_frame,124
-alpm_slice,cell_area_um2,2491.87
+alpm_slice,cell_area_um2,2500.53
 alpm_slice,core_area_um2,14474.6
 alpm_slice,die_area_um2,15532.7
 alpm_slice,excepted_endpoints,0
 alpm_slice,exceptions,1
-alpm_slice,hold_slack_ns,0.00876
+alpm_slice,hold_slack_ns,0.004741
 alpm_slice,period_ns,0.8889
-alpm_slice,power_mw,24.464
-alpm_slice,setup_slack_ns,0.052963
-alpm_slice,synth_cells,12021
-alpm_slice,timed_endpoints,19849
-alpm_slice,wire_length_um,151668
+alpm_slice,power_mw,24.4969
+alpm_slice,setup_slack_ns,0.033892
+alpm_slice,synth_cells,12039
+alpm_slice,timed_endpoints,19949
+alpm_slice,wire_length_um,148074
 alpm_slice_1250,bench_latency_cycles,14
 alpm_slice_1250,bench_lookups_per_frame,124
-alpm_slice_1250,cell_area_um2,2470.48
+alpm_slice_1250,cell_area_um2,2488.97
 alpm_slice_1250,core_area_um2,14474.6
 alpm_slice_1250,die_area_um2,15532.7
 alpm_slice_1250,excepted_endpoints,0
 alpm_slice_1250,exceptions,1
-alpm_slice_1250,hold_slack_ns,0.01319
+alpm_slice_1250,hold_slack_ns,0.009412
 alpm_slice_1250,period_ns,0.8
-alpm_slice_1250,power_mw,26.2615
-alpm_slice_1250,setup_slack_ns,0.030783
-alpm_slice_1250,synth_cells,12039
-alpm_slice_1250,timed_endpoints,19849
-alpm_slice_1250,wire_length_um,154143
+alpm_slice_1250,power_mw,26.2527
+alpm_slice_1250,setup_slack_ns,0.032384
+alpm_slice_1250,synth_cells,12025
+alpm_slice_1250,timed_endpoints,19949
+alpm_slice_1250,wire_length_um,156113

@@ -242,9 +242,10 @@ Open:
   `equiv` and `rtl` checks. The fixed revisions have no project equivalence
   run of their own.
 
-The RTL is frozen at commit `a624f9b` (see the specification, section RTL
-freeze). The late change and the write-error fix live in `eco/` as patches
-against the frozen sources, which make applies to a copy.
+The RTL was frozen at commit `a624f9b` and changed once since, at commit
+`0eb1273` (release 1.4, see the specification, section RTL freeze). The late
+change and the write-error fix live in `eco/` as patches against these
+sources, which make applies to a copy.
 
 ## Building and testing
 
@@ -252,7 +253,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the testbench on the RTL with mutants at both levels, the slice flow
+It runs the testbench's twenty runs, the sign-off's twelve with mutants at both levels, the slice flow
 through placement with its floorplan and equivalence checks, and the early
 constraint checks of both levels in both speed grades. Every other target
 builds the grade that `GRADE` names (1125, the default, or 1250) in folders
@@ -263,15 +264,15 @@ after `alpm`). Other targets:
 | Target | What it does |
 |---|---|
 | `make` | test vectors, testbench, both levels of the base, the late-change revision and both fixed revisions to GDS, and the hand-off views of all four |
-| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator or in the simulator |
+| `make bench`, `make bench-sim` | the testbench's twenty runs in Verilator or in the simulator: the twelve that the sign-off also runs, then eight for line writes at any slot spacing, debug reads, register accesses around resets and the idle count |
 | `make place-slice`, `make recover-slice`, `make eco-slice`, `make gds-slice`, `make views-slice` | the slice through placement, routing, its area recovery and ECO stages, GDS, abstract and timing views |
 | `make place-top`, `make balance-top`, `make eco-top`, `make gds-top` | the same for the top, with the clock balance stage after routing |
 | `make eco-sources`, `make bench-eco`, `make synth-top-hier-eco` | the late-change revision's patched sources, its testbench and its synthesis |
 | `make late-change`, `make gds-late-change` | the late change as an ECO on the base's routed top, and its GDS |
-| `make metal-sources`, `make bench-metal`, `make synth-top-hier-metal` | the fixed revision's patched sources, its testbench (the twelve runs and `ro_write`) and its synthesis; `REVISION=eco` for the late change with the fix |
+| `make metal-sources`, `make bench-metal`, `make synth-top-hier-metal` | the fixed revision's patched sources, its testbench (the twenty runs and `ro_write`) and its synthesis; `REVISION=eco` for the late change with the fix |
 | `make metal-fix`, `make gds-metal`, `make mask-changes` | the write-error fix in metal on the routed top of the base (or `REVISION=eco`), its GDS, and the list of masks that differ from the start's GDS |
 | `make handoff REVISION=base\|eco\|metal\|eco_metal` | GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and stand-alone SDC of both levels, with the pin order and the keep-out view, and for a fixed revision its mask change list, in `build/handoff/REVISION/` (`build/handoff_1250/REVISION/` for the 1.25 GHz grade) |
-| `make handoff-check`, `make handoff-compare` | the hand-off SDC read in a fresh timer session; the views that all four revisions share compared with the base's |
+| `make handoff-check`, `make handoff-compare`, `make keepout-check` | the hand-off SDC read in a fresh timer session; the views that all four revisions share compared with the base's; the keep-out view holding the keep-out's placement blockage and M1 to M4 obstructions and nothing else |
 | `make flat-timing-check`, `make flat-timing-check-eco`, `make flat-timing-check-metal`, `make view-error` | flat timing across the hierarchy of each revision (`REVISION=eco` for the late change with the fix), failing on negative slack or a clock balance over 10 ps; the slice views' error against it |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets of each level |
 | `make check-vt` | the share of SLVT cells on each level's final layout, at most 35% |
