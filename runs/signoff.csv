@@ -1,34 +1,34 @@
 name,figure,value
 alpm,bench_latency_cycles,14
 alpm,bench_lookups_per_frame,124
-alpm,cell_area_um2,1194.7
+alpm,cell_area_um2,1214.7
 alpm,core_area_um2,126413
 alpm,die_area_um2,127987
 alpm,excepted_endpoints,360
 alpm,exceptions,15
-alpm,hold_slack_ns,0.009035
+alpm,hold_slack_ns,0.00945
 alpm,max_delays_ns,22.0445
 alpm,period_ns,0.8889
-alpm,power_mw,131.468
-alpm,setup_slack_ns,0.070825
-alpm,synth_cells,6094
-alpm,timed_endpoints,11223
-alpm,wire_length_um,186780
+alpm,power_mw,131.655
+alpm,setup_slack_ns,0.067758
+alpm,synth_cells,6436
+alpm,timed_endpoints,11288
+alpm,wire_length_um,186298
 alpm_1250,bench_latency_cycles,14
 alpm_1250,bench_lookups_per_frame,124
-alpm_1250,cell_area_um2,1233.54
+alpm_1250,cell_area_um2,1239.11
 alpm_1250,core_area_um2,126413
 alpm_1250,die_area_um2,127987
 alpm_1250,excepted_endpoints,360
 alpm_1250,exceptions,15
-alpm_1250,hold_slack_ns,0.009267
+alpm_1250,hold_slack_ns,0.008687
 alpm_1250,max_delays_ns,21.84
 alpm_1250,period_ns,0.8
-alpm_1250,power_mw,141.279
-alpm_1250,setup_slack_ns,0.056242
-alpm_1250,synth_cells,6369
-alpm_1250,timed_endpoints,11223
-alpm_1250,wire_length_um,187916
+alpm_1250,power_mw,141.271
+alpm_1250,setup_slack_ns,0.051063
+alpm_1250,synth_cells,6185
+alpm_1250,timed_endpoints,11288
+alpm_1250,wire_length_um,186033
 alpm_1250_eco,bench_commit_delay_base_cycles,32
 alpm_1250_eco,bench_commit_delay_idle_cycles,8.3
 alpm_1250_eco,bench_latency_cycles,14
