@@ -272,4 +272,4 @@ that covers it.
        section "Hold budgets").
      - The top's hold buffers by kind in ``make breakdown``, before and
        after, and ``make check-budgets``
-     - closed: the top's hold buffers are 405 (511 in release 1.2) and 434 (585), counted in the chip's totals of 40.5% and 38.0% of release 1.2's; ``make check-budgets`` leaves 0.2 to 29.6 ps (1.125 GHz, ``hz_conflict`` the thinnest) and 7.5 to 47.3 ps (1.25 GHz) in both modes
+     - closed: the top's hold buffers are 405 (511 in release 1.2) and 434 (585), counted in the chip's totals of 40.5% and 38.0% of release 1.2's; ``make check-budgets`` leaves 9.8 to 36.4 ps (1.125 GHz, ``hz_tag`` the thinnest) and 13.5 to 42.5 ps (1.25 GHz) in both modes on release 1.4's layouts, after ``hz_conflict``'s budgets were lowered to 15 and 25 ps from flat timing

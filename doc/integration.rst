@@ -28,28 +28,29 @@ parasitics of the grade it runs at.
      - 888.9 ps; 355, 400, 445 ps
      - 800 ps; 320, 360, 400 ps
    * - Slice: cells without spares; threshold-voltage mix (LVT / RVT / SLVT)
-     - 14,876; 504 / 14,372 / 0
-     - 14,778; 757 / 14,021 / 0
+     - 14,901; 407 / 14,494 / 0
+     - 14,903; 657 / 14,246 / 0
    * - Slice: clock buffers, and insertion at the registers at SS, FF, TT
        (the timing views' clock paths)
-     - 172 buffers; 158.0, 96.2, 118.2 ps
-     - 319 buffers; 162.2, 98.4, 121.2 ps
+     - 172 buffers; 138.2, 85.6, 104.5 ps
+     - 197 buffers; 159.6, 96.8, 119.4 ps
    * - Top: cells without spares; threshold-voltage mix (LVT / RVT / SLVT)
-     - 8,396; 565 / 7,831 / 0
-     - 8,735; 1,132 / 7,603 / 0
+     - 8,673; 553 / 8,120 / 0
+     - 8,644; 739 / 7,905 / 0
    * - Top: mean clock arrival at the top's registers at SS
-     - 320.1 ps
-     - 321.2 ps
+     - 313.1 ps
+     - 324.0 ps
    * - Outline, pins and keep-out
      - slice 123.98 x 125.28 um, top 438.91 x 291.60 um
      - the same
    * - Power on the sustained workload, SS (slice / block)
-     - 24.46 / 131.47 mW
-     - 26.26 / 141.28 mW
+     - 24.50 / 131.66 mW
+     - 26.25 / 141.27 mW
 
-The figures are those of release 1.3's layouts, from the working build of
-commit ``d78537b``: ``make check-vt``, the timing views' logs, the tree
-stage's log and the sign-off runs recorded in ``runs/signoff.csv``. The
+The figures are those of release 1.4's layouts, from the clean ``make
+signoff`` runs of commit ``50894f9`` and the working build with the same
+layouts: ``make check-vt``, the timing views' logs, the tree stage's log and
+the sign-off runs recorded in ``runs/signoff.csv``. The
 README gives the rest.
 
 Two revisions are delivered with the same ports, pins, outline and keep-out.

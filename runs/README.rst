@@ -924,3 +924,100 @@ again.
      - 0
      - 25
      - 52
+
+Release 1.4: the mended RTL
+---------------------------
+
+Both grades laid out again from the RTL of ``0eb1273`` (record
+``alpm/line_writes``). Slack of the sign-off runs at SS, hold at FF; the
+flow's figures where no sign-off ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 9 9 26
+
+   * - Run (record)
+     - Stage reached
+     - WNS
+     - Hold
+     - Result
+   * - ``make all``, 1.125 GHz, fix on a NOR2xp33 (``line_writes``)
+     - fix's final step
+     - +62.4
+     - +11.1
+     - failed: 307.7 ps edge against 280
+   * - ``make all``, 1.25 GHz, the same
+     - fix's final step
+     - 
+     - 
+     - failed: 401.7 ps edge against 280
+   * - Strong cells swapped onto far nets, first version
+     - fix
+     - 
+     - 
+     - stopped: swapped two cells back and forth
+   * - Strong cells measured from one point (``line_writes``)
+     - GDS, hand-off
+     - +62.4
+     - +11.1
+     - edges 163 to 178 ps
+   * - ``make check-budgets`` on those layouts
+     - flat timing
+     - +28.4
+     - +0.8
+     - failed: ``hz_conflict`` 32.6 and 43.3 ps against 40 and 50
+   * - Budgets 15 and 25 ps, layouts unchanged
+     - flat timing
+     - +28.4
+     - +0.8
+     - passed, 17.6 and 18.3 ps on ``hz_conflict``
+   * - Clean ``make signoff`` of ``50894f9``, ``alpm_slice``
+     - sign-off, PASS
+     - +33.9
+     - +4.7
+     - 2,500.5 um2, 24.50 mW
+   * - ``alpm_slice_1250``
+     - sign-off, PASS
+     - +32.4
+     - +9.4
+     - 2,489.0 um2, 26.25 mW
+   * - ``alpm``
+     - sign-off, PASS
+     - +67.8
+     - +9.4
+     - 131.66 mW
+   * - ``alpm_eco``
+     - sign-off, PASS
+     - +67.8
+     - +9.4
+     - 131.67 mW, 24 cells added
+   * - ``alpm_metal``
+     - sign-off, PASS
+     - +67.8
+     - +9.6
+     - 131.66 mW, 27 spares, 55 nets
+   * - ``alpm_1250``
+     - sign-off, PASS
+     - +51.1
+     - +8.7
+     - 141.27 mW
+   * - ``alpm_1250_eco``
+     - sign-off, PASS
+     - +51.1
+     - +8.6
+     - 141.29 mW, 24 cells added
+   * - ``alpm_1250_metal``
+     - sign-off, PASS
+     - +51.1
+     - +8.7
+     - 141.27 mW, 27 spares, 55 nets
+   * - ``alpm_eco_metal``
+     - sign-off, PASS
+     - +67.8
+     - +9.7
+     - 131.67 mW, 27 spares, 55 nets
+   * - ``alpm_1250_eco_metal``
+     - sign-off, PASS
+     - +51.1
+     - +8.8
+     - 141.29 mW, 27 spares, 55 nets

@@ -1,6 +1,164 @@
 Full sign-off from a clean checkout
 ===================================
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_TOPS_AT_ONCE=1`` and ``make
+signoff GRADE=1250 SIGNOFF_FLAGS=--record SIGNOFF_TOPS_AT_ONCE=1`` ran on
+two fresh clones of commit ``50894f9`` (release 1.4), each with ``build/``
+an empty folder and the lock beside the checkout, side by side on this
+machine from 18:17 UTC on 2026-12-23. The sign-off command refuses
+``--record`` together with ``--release``, and the record had to be renewed,
+since the slice's figures moved by more than the record's 2%, so the runs
+recorded ``runs/signoff.csv`` (each clone its own grade's rows, merged into
+one file) and the top runs went one at a time to keep the file whole. A CI
+run and sign-off runs with ``--release`` on the working build shared the
+machine with them. Each took 11,197 s (187 minutes, to 21:24 UTC), and
+every step of both passed (``signoff: 0 step(s) failed``), with SIGNOFF
+PASS for all ten configurations. Every final DEF equals the working build's
+byte for byte, and the release verdicts were taken there: ``signoff run
+--release`` gave SIGNOFF PASS for ``alpm_slice``, ``alpm_slice_1250`` (29
+passed each), ``alpm`` and ``alpm_1250`` (30 passed each, record passing),
+and was not run on the other six tops. The testbench's ``early_landing``
+run came after ``50894f9``: on the commit that adds it, ``make bench`` (20
+passed), ``make bench-eco`` (20) and ``make bench-metal`` for both fixed
+revisions (21 each) passed on the working build.
+
+The 1.125 GHz grade's steps (the simulators' and checks' detail lines left
+out)::
+
+    == make gds-slice views-slice
+    == make gds-top
+    == make eco-sources synth-top-hier-eco late-change gds-late-change
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make metal-sources synth-top-hier-metal metal-fix gds-metal mask-changes REVISION=eco
+    # changed: M2 drawing V1 drawing V2 drawing M3 drawing V3 drawing M4 drawing V4 drawing M5 drawing
+    == make handoff handoff-check keepout-check
+    handoff-check: 0 of 8 reads failed
+    Keep-out view: PASS build/handoff/base/alpm/alpm_keepout.def
+    == make handoff handoff-check keepout-check REVISION=eco
+    handoff-check: 0 of 8 reads failed
+    Keep-out view: PASS build/handoff/eco/alpm/alpm_keepout.def
+    == make handoff handoff-check keepout-check REVISION=metal
+    handoff-check: 0 of 8 reads failed
+    Keep-out view: PASS build/handoff/metal/alpm/alpm_keepout.def
+    == make handoff handoff-check keepout-check REVISION=eco_metal
+    handoff-check: 0 of 8 reads failed
+    Keep-out view: PASS build/handoff/eco_metal/alpm/alpm_keepout.def
+    == make handoff-compare
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 0 of 13 views differ
+    == make flat-timing-check view-error
+    flat timing: PASS
+    == make check-budgets
+    Hold budgets: PASS
+    == make flat-timing-check-eco
+    flat timing of the late change: PASS
+    == make flat-timing-check-metal
+    flat timing of alpm_metal: PASS
+    == make flat-timing-check-metal REVISION=eco
+    flat timing of alpm_eco_metal: PASS
+    == make check-floorplan CHECK_STAGE=final
+    check_floorplan: all passed
+    == make check-floorplan-top CHECK_TOP_STAGE=final
+    check_floorplan_top: all passed
+    == make check-vt
+    PASS vt: alpm_slice, 14901 cells, LVT 407, RVT 14494, SLVT 0 (0.0%, at most 35%); 247 spare cells apart
+    PASS vt: alpm, 8673 cells, LVT 553, RVT 8120, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco, 8697 cells, LVT 559, RVT 8138, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_metal, 8673 cells, LVT 553, RVT 8120, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    PASS vt: alpm_eco_metal, 8697 cells, LVT 559, RVT 8138, SLVT 0 (0.0%, at most 35%); 190 spare cells apart
+    == make check-pins
+    PASS pins: alpm_slice, 312 of 312 pins where flow/pins/alpm_slice.pins puts them
+    PASS pins: alpm, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    PASS pins: alpm_eco_metal, 528 of 528 pins where flow/pins/alpm.pins puts them
+    == make check-spares
+    PASS spares: alpm_slice, 13 groups whole, every logic cell within 40 um
+    PASS spares: alpm, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_metal, 10 groups whole, every logic cell within 150 um
+    PASS spares: alpm_eco_metal, 10 groups whole, every logic cell within 150 um
+    == make scan-sim-slice scan-sim-top scan-sim-top-eco scan-sim-top-metal scan-sim-top-eco-metal
+    SCAN PASS 4 chains, 3763 flip-flops, 4019 bits checked at each scan_out
+    SCAN PASS 20 chains, 16535 flip-flops, 16791 bits checked at each scan_out
+    SCAN PASS 20 chains, 16536 flip-flops, 16792 bits checked at each scan_out
+    SCAN PASS 20 chains, 16535 flip-flops, 16791 bits checked at each scan_out
+    SCAN PASS 20 chains, 16536 flip-flops, 16792 bits checked at each scan_out
+    == make reset-sim reset-sim-final
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS slice_rtl: exit 0 after 0 s, log build/reset/slice_rtl/sim.log
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS slice_netlist: exit 0 after 0 s, log build/reset/slice_netlist/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_rtl: exit 0 after 0 s, log build/reset/top_rtl/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_netlist: exit 0 after 0 s, log build/reset/top_netlist/sim.log
+    RESET PASS 4 runs, no control output unknown after reset
+    RESET PASS alpm_slice: 330 cycles and 264 results checked
+    RESET PASS slice_final: exit 0 after 0 s, log build/reset/slice_final/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_final: exit 0 after 1 s, log build/reset/top_final/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_eco_final: exit 0 after 1 s, log build/reset/top_eco_final/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_metal_final: exit 0 after 1 s, log build/reset/top_metal_final/sim.log
+    RESET PASS alpm: 1045 core and 183 APB cycles, 3556 results, 136 update words, 36 APB accesses checked
+    RESET PASS top_eco_metal_final: exit 0 after 1 s, log build/reset/top_eco_metal_final/sim.log
+    RESET PASS 5 final netlists, no control output unknown after reset
+    == make equiv-slice equiv-top-eco
+    EQUIV PASS alpm_slice after global placement equals its RTL (3 s)
+    EQUIV PASS alpm after the late change equals its patched RTL (2 s)
+    == make bench
+    19 passed, 0 failed
+    == make bench-eco
+    19 passed, 0 failed
+    == make bench-metal
+    20 passed, 0 failed
+    == make bench-metal REVISION=eco
+    20 passed, 0 failed
+    == make faults
+    check_floorplan_top failed the moved slice, as it must
+    check_floorplan_top failed the inverted chain, as it must
+    RESET PASS the testbench finds the missing reset term
+    EQUIV PASS the changed gate is found (9 s)
+    EQUIV PASS the changed decision gate is found (70 s)
+    handoff-check failed the unresolved copy, as it must
+    handoff-check failed the missing_pin copy, as it must
+    handoff-compare: 0 of 13 views differ
+    handoff-compare: 1 of 13 views differ
+    handoff-compare failed the moved pin, as it must
+    Keep-out view: FAIL build/handoff/base/work/keepout_fault/alpm_keepout.def
+    keepout-check failed the view with an M6 entry, as it must
+    check-vt failed the slice in SLVT only, as it must
+    check-pins failed the moved pin, as it must
+    check-spares failed the slice without spare_g03, as it must
+    check_budgets failed the raised line data budget, as it must
+    metal slew fault: caught
+    == signoff run signoff/alpm_slice.toml -j 8 --record
+    SIGNOFF PASS alpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    == make signoff-tops
+    SIGNOFF PASS alpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_eco_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: 0 step(s) failed
+
+The 1.25 GHz grade's last lines::
+
+    == signoff run signoff/alpm_slice_1250.toml -j 8 --record
+    SIGNOFF PASS alpm_slice_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    == make signoff-tops
+    SIGNOFF PASS alpm_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_1250_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_1250_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS alpm_1250_eco_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: 0 step(s) failed
+
 Release 1.3
 -----------
 

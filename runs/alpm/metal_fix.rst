@@ -111,3 +111,16 @@ That is the 1.125 GHz base of release 1.3; the 1.25 GHz base is caught at
 and 55 nets, and the slowest edges on its nets are 219.7 and 236.5 ps at
 1.125 GHz (base and late change) and 179.5 and 188.2 ps at 1.25 GHz. All
 four fixed tops give SIGNOFF PASS (``runs/signoff.csv``).
+
+Strong cells on the far nets (release 1.4)
+------------------------------------------
+
+On the tops rebuilt from the mended RTL the fix's final step failed its own
+280 ps bound at 307.7 ps (1.125 GHz) and 401.7 ps (1.25 GHz), at the input
+of the NOR2x1 that forms the core-ready term. The writable term driving it
+came from a NOR2xp33 in the next group, 28 um away, while that group's
+NOR2x1 drove a net inside the group. After placing the gates, the fix now
+swaps a group's strong and weak NOR2 and NAND2 so that the strong cell
+drives the net that reaches farthest (``runs/alpm/line_writes.rst``). The
+slowest edges fell to 163 to 178 ps on all four fixed tops, with 27 spares
+and 55 nets each.

@@ -30,49 +30,63 @@ The pictures of the 1.125 GHz grade are `doc/alpm_layout.png` and
 
 ## Releases
 
-Release 1.3 is commit `c0f250a` on `main`. It recovers area on the
-slice's hold buffers and on the clock trees at both grades, in all four
-revisions, with no RTL change. `make signoff SIGNOFF_FLAGS=--release` ran
-for each grade on fresh clones of it, side by side with the lock beside
-the checkouts, in 94 and 133 minutes. Every project step passed, and the
-sign-off command gave SIGNOFF PASS with `--release` for all ten
+Release 1.4 is commit `50894f9` on `main`. It mends five RTL defects found
+against the interface and the integration notes, and one in the keep-out
+view, and lays out every revision of both grades again:
+
+- Line writes land only with their own slot's bubble, at any slot spacing.
+  Before, with slots less than 9 cycles apart, a write could be lost or land
+  up to 9 cycles early. The top now issues a line write to a memory no
+  sooner than 3, 6 or 9 cycles (L1, L2 bank, leaves) after the previous
+  write to the same memory.
+- A debug read no longer waits for a slot while the engine waits for one.
+- A `DBG_ADDR` write cut by an APB reset no longer answers the next access
+  with 0, and a core reset no longer changes a response that is being
+  returned.
+- `IDLE_CYCLES` no longer counts a cycle at each core reset release.
+- The keep-out view holds only the keep-out's placement blockage and its
+  M1 to M4 obstructions.
+
+The late change and the write-error fix are carried onto the mended sources
+with the same function. Eight testbench runs show the defects (each fails on
+release 1.3's RTL), and the lookup pipeline model now lets slots come in any
+cycle (`runs/alpm/line_writes.rst`). `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_TOPS_AT_ONCE=1` ran for each grade on fresh clones of `50894f9`,
+side by side with the lock beside the checkouts, in 187 minutes each. Every
+project step passed and the sign-off command gave SIGNOFF PASS for all ten
 configurations (`alpm_slice`, `alpm`, `alpm_eco`, `alpm_metal`,
-`alpm_eco_metal` and the same with `_1250`), with the lock, levels, frozen
-and record checks passing (`runs/make_signoff.rst`). The clean runs
-rebuilt the layouts of commit `d78537b` byte for byte, and the commit after
-`c0f250a` changes only this README and that record. `runs/alpm_slice/area_recovery.rst` records
-the breakdown before and after, the causes, the fixes and the results. The
-figures below come from the sign-off command's whole runs with `--record`
-of all ten configurations on the working build of `d78537b` (SIGNOFF PASS
-on each; figures in `runs/signoff.csv`), and from `make breakdown`, flat
-timing, `make check-budgets` and `make hold-spreads` on the same build.
+`alpm_eco_metal` and the same with `_1250`), recording `runs/signoff.csv`
+(`runs/make_signoff.rst`). The sign-off command does not
+take `--record` together with `--release`, so release verdicts were taken
+apart on the working build, whose layouts equal the clean runs' byte for
+byte: SIGNOFF PASS with `--release` for both slices and both base tops, not
+run on the other six tops. The commits after `50894f9` add the testbench's eighth new run
+(`early_landing`, with the testbench patches carried onto it), a paragraph of
+the specification and the records. The figures below come from the clean
+runs.
 
-| Target | 1.125 GHz: release 1.2 | 1.125 GHz: 1.3 | 1.25 GHz: release 1.2 | 1.25 GHz: 1.3 | Met |
-|---|---|---|---|---|---|
-| Slice cell area at most 96% of release 1.2's | 2,634.6 um2 | 2,491.9 um2 (target 2,529) | 2,619.4 um2 | 2,470.5 um2 (target 2,514) | yes |
-| Chip's hold buffers at most 55% of release 1.2's | 9,535 | 3,865 (40.5%) | 9,873 | 3,750 (38.0%) | yes |
-| Hold buffers: slice; top (`make breakdown`) | 2,256; 511 | 865; 405 | 2,322; 585 | 829; 434 | |
-| Top power, slices at their new power, no higher | 131.501 mW | 131.468 mW | 141.451 mW | 141.279 mW | yes |
-| Late-change and fixed tops' power, no higher (`_eco`; `_metal`; `_eco_metal`) | 131.52; 131.50; 131.52 mW | 131.484; 131.468; 131.485 mW | 141.47; 141.45; 141.47 mW | 141.299; 141.282; 141.302 mW | yes |
-| Leakage lower (slice; top) | 0.51954; 0.90447 mW | 0.51945; 0.90425 mW | 0.51936; 0.90534 mW | 0.51935; 0.90509 mW | yes, by 0.01 to 0.25 uW |
-| Slice insertion at SS at most 174.1 ps (sign-off; views) | 187.9; 182.3 ps | 172.7; 158.0 ps | 191.6; 179.6 ps | 177.2; 162.2 ps | 1.125 GHz yes; 1.25 GHz on the views only (the port's driver adds 13 ps) |
-| 1.25 GHz top's registers no later than 327.9 ps (SS) | 327.8 ps | 320.1 ps | 345.2 ps | 321.2 ps | yes |
-| Setup at least +20 ps at SS: slice; base top; flat | +118.4; +52.1; +48.1 ps | +53.0; +70.8; +38.2 ps | +68.4; +32.2; +26.9 ps | +30.8; +56.2; +23.5 ps | yes |
-| Hold at least 0: slice; base top; flat at FF | +13.3; +10.4; +10.5 ps | +8.8; +9.0; +9.3 ps | +12.0; +10.3; +11.0 ps | +13.2; +9.3; +9.6 ps | yes |
-| Clock balance within 10 ps, flat (SS, FF) | 2.7, 6.5 ps | 6.5, 2.4 ps | 6.6, 6.0 ps | 2.0, 3.0 ps | yes |
-| Slice utilization 52% +/- 1 | 52.4% | 51.4% | 52.3% | 51.3% | yes |
-| IR drop: slice 2.0%; top 1.0% | 0.27%; 0.51% | 0.28%; 0.51% | 0.29%; 0.55% | 0.27%; 0.55% | yes |
-| Late change: commit term at least 60 ps (flat) | +145.7 ps | +112.9 ps | +92.7 ps | +85.8 ps | yes |
+| Figure | 1.125 GHz: release 1.3 | 1.125 GHz: 1.4 | 1.25 GHz: release 1.3 | 1.25 GHz: 1.4 |
+|---|---|---|---|---|
+| Slice setup; hold (SS; FF) | +53.0; +8.8 ps | +33.9; +4.7 ps | +30.8; +13.2 ps | +32.4; +9.4 ps |
+| Base top setup; hold | +70.8; +9.0 ps | +67.8; +9.4 ps | +56.2; +9.3 ps | +51.1; +8.7 ps |
+| Flat setup; hold (SS; FF) | +38.2; +9.3 ps | +28.4; +0.8 ps | +23.5; +9.6 ps | +31.5; +9.7 ps |
+| Slice cell area; power | 2,491.9 um2; 24.46 mW | 2,500.5 um2; 24.50 mW | 2,470.5 um2; 26.26 mW | 2,489.0 um2; 26.25 mW |
+| Base top power with the slices; leakage | 131.468; 0.90425 mW | 131.655; 0.90433 mW | 141.279; 0.90509 mW | 141.271; 0.90450 mW |
+| Slice clock insertion at SS (sign-off; views) | 172.7; 158.0 ps | 158.9; 138.2 ps | 177.2; 162.2 ps | 174.1; 159.6 ps |
+| Top registers' mean clock arrival at SS | 320.1 ps | 313.1 ps | 321.2 ps | 324.0 ps |
 
-Every target of the release is met. The slice insertion at 1.25 GHz meets
-174.1 ps on the views' measure, on which release 1.1's figure was taken,
-and not on the sign-off's, which counts the clock port's driver. The
-changes that took the last targets were these. The top's repairs no longer
-use the DC clock gates, whose enable setup is about 30 ps longer, which
-took the 1.25 GHz top from +19.1 to +56.2 ps and the 1.125 GHz top's power
-under release 1.2's. The write-error fix routes its nets longer than
-100 um at double spacing, which cured a slew miss at the sign-off on the
-fixed 1.125 GHz tops (345.4 ps against 320 ps before).
+Release 1.3's area targets still hold (slice areas under 2,529 and
+2,514 um2). Two of its other targets no longer do: the 1.125 GHz top's
+power is 0.15 mW above release 1.2's 131.501 mW, mostly because each slice
+draws 0.03 mW more, and the 1.25 GHz slice's insertion on the sign-off's
+measure is 174.13 ps against 174.1 ps. The 1.125 GHz flat hold is thin
+(+0.8 ps at the L1 SRAM's write data, inside the slice).
+
+Release 1.3 is commit `c0f250a`. It recovers area on the slice's hold
+buffers and on the clock trees at both grades, in all four revisions, with
+no RTL change, and was signed off with `--release` from clean clones in 94
+and 133 minutes (`runs/alpm_slice/area_recovery.rst`,
+`runs/make_signoff.rst`).
 
 Release 1.2 is commit `13cdfd1` on `main`: both speed grades, each in
 four revisions, with spare cells at both levels and the write-error fix in
@@ -93,76 +107,80 @@ the 1.125 GHz grade alone. All were signed off the same way
 
 ## Targets and results
 
-Figures are of release 1.3's layouts, from the sign-off command's whole
-runs on the working build of `d78537b` (their figures are recorded in
-`runs/signoff.csv`), flat timing of the same layouts (`make
-flat-timing-check`, `-eco` and `-metal`, each with `GRADE=`) and the
-testbench. Figures that rest on the SRAMs' typical-only timing and power
-views are estimates. Records: `runs/README.rst`.
+Figures are of release 1.4's layouts, from the sign-off command's whole
+runs in the clean `make signoff` of `50894f9` (recorded in
+`runs/signoff.csv`), the flat timing of the same runs (`make
+flat-timing-check`, `-eco` and `-metal`) and the testbench. Figures that
+rest on the SRAMs' typical-only timing and power views are estimates.
+Records: `runs/README.rst`.
 
 ### 1.125 GHz grade
 
 | Target (specification) | `alpm_slice` | `alpm` (base) | `alpm_eco` (late change) | `alpm_metal` (base, fix) | `alpm_eco_metal` (late change, fix) | Met |
 |---|---|---|---|---|---|---|
-| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +53.0 ps | +70.8 ps; flat +38.2 ps | +70.8 ps; flat +38.2 ps | +70.5 ps; flat +38.2 ps | +70.5 ps; flat +38.2 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +8.8 ps (FF) | +9.0 ps (FF); flat +9.3 ps | +9.0 ps; flat +9.3 ps | +8.9 ps; flat +9.2 ps | +8.8 ps; flat +9.1 ps | yes |
-| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,511 ps | flat shift +213.1 ps | +213.0 ps | +190.3 ps | +189.3 ps | yes |
-| Clock balance: slices' and top's registers within 10 ps (flat, SS and FF) | | 6.5, 2.4 ps | 6.5, 2.4 ps | 6.5, 2.4 ps | 6.6, 2.4 ps | yes |
-| Valid inputs keep 60 ps for the late change (commit term, flat) | | +155.4 ps | +112.9 ps | +156.3 ps | +111.0 ps | yes |
-| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
-| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 27 spares, 54 nets | 0 added, 0 moved; 27 spares, 54 nets | yes |
-| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.4%; 15,533 um2 | | | | | yes |
+| Core clock 888.9 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +33.9 ps | +67.8 ps; flat +28.4 ps | +67.8 ps; flat +28.4 ps | +67.8 ps; flat +28.4 ps | +67.8 ps; flat +28.4 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +4.7 ps (FF) | +9.4 ps; flat +0.8 ps | +9.4 ps; flat +0.8 ps | +9.6 ps; flat +0.8 ps | +9.7 ps; flat +0.8 ps | yes |
+| APB 200 MHz asynchronous; scan shift 100 MHz with `scan_en` timed there | shift +6,254 ps | flat shift +125.3 ps | +125.4 ps | +75.2 ps | +75.9 ps | yes |
+| Clock balance: slices' and top's registers within 10 ps (flat, SS and FF) |  | 1.4, 0.3 ps | 1.4, 0.3 ps | 1.5, 0.3 ps | 1.5, 0.3 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) |  | +172.4 ps | +114.2 ps | +172.4 ps | +115.0 ps | yes |
+| Late change within 250 top cells, slices, tree, pins and outline frozen |  |  | 24 cells added, 0 moved |  |  | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen |  |  |  | 0 added, 0 moved; 27 spares, 55 nets | 0 added, 0 moved; 27 spares, 55 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.5%; 15,533 um2 |  |  |  |  | yes |
 | Top 3:2, channels at most 12 um, die at most 130,000 um2, keep-out about 5% | | 438.9 x 291.6 um, 10.78 um, 127,987 um2, 5.06% | same | same | same | yes |
 | Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
-| IR drop: 2.0% slice, 1.0% top | 0.28% | 0.51% (estimate) | 0.51% | 0.51% | 0.51% | yes |
+| IR drop: 2.0% slice, 1.0% top | 0.29% | 0.51% (estimate) | 0.51% | 0.51% | 0.51% | yes |
 | DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
 | Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
-| Power on the workload | 24.46 mW | 131.47 mW with the slices | 131.48 mW | 131.47 mW | 131.49 mW | |
-| Cells placed, with spares | 15,142, 4 SRAMs | 8,586, 7 SRAMs | 8,610 | 8,586 | 8,610 | |
+| Power on the workload | 24.50 mW | 131.66 mW with the slices | 131.67 mW | 131.66 mW | 131.67 mW |  |
+| Cells placed, with spares | 15,148, 4 SRAMs | 8,863, 7 SRAMs | 8,887 | 8,863 | 8,887 |  |
 
 ### 1.25 GHz grade
 
 | Target (specification) | `alpm_slice_1250` | `alpm_1250` (base) | `alpm_1250_eco` (late change) | `alpm_1250_metal` (base, fix) | `alpm_1250_eco_metal` (late change, fix) | Met |
 |---|---|---|---|---|---|---|
-| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +30.8 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | +56.2 ps; flat +23.5 ps | yes |
-| Hold with 8 ps uncertainty, slow and fast corners | +13.2 ps (FF) | +9.3 ps (FF); flat +9.6 ps | +8.6 ps; flat +8.9 ps | +9.6 ps; flat +10.1 ps | +9.0 ps; flat +9.5 ps | yes |
-| Core budgets 40%, 45%, 50% of the period; APB and scan shift as at 1.125 GHz | shift +6,063 ps | flat shift +112.8 ps | +112.8 ps | +88.4 ps | +88.7 ps | yes |
-| Clock balance within 10 ps (flat, SS and FF) | | 2.0, 3.0 ps | 2.0, 3.0 ps | 2.7, 2.6 ps | 2.8, 2.6 ps | yes |
-| Valid inputs keep 60 ps for the late change (commit term, flat) | | +148.5 ps | +85.8 ps | +148.9 ps | +87.0 ps | yes |
-| Late change within 250 top cells, slices, tree, pins and outline frozen | | | 24 cells added, 0 moved | | | yes |
-| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen | | | | 0 added, 0 moved; 27 spares, 55 nets | 0 added, 0 moved; 27 spares, 55 nets | yes |
-| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.3%; 15,533 um2 | | | | | yes |
+| Core clock 800 ps at SS, 0.63 V, 100 C, 25 ps setup uncertainty, 5% OCV | setup +32.4 ps | +51.1 ps; flat +31.5 ps | +51.1 ps; flat +31.5 ps | +51.1 ps; flat +31.5 ps | +51.1 ps; flat +31.5 ps | yes |
+| Hold with 8 ps uncertainty, slow and fast corners | +9.4 ps (FF) | +8.7 ps; flat +9.7 ps | +8.6 ps; flat +9.2 ps | +8.7 ps; flat +9.7 ps | +8.8 ps; flat +9.0 ps | yes |
+| Core budgets 40%, 45%, 50% of the period; APB and scan shift as at 1.125 GHz | shift +6,086 ps | flat shift +114.7 ps | +114.7 ps | +105.1 ps | +104.7 ps | yes |
+| Clock balance within 10 ps (flat, SS and FF) |  | 3.3, 0.7 ps | 3.4, 0.7 ps | 3.4, 0.7 ps | 3.4, 0.7 ps | yes |
+| Valid inputs keep 60 ps for the late change (commit term, flat) |  | +108.9 ps | +80.3 ps | +108.9 ps | +80.3 ps | yes |
+| Late change within 250 top cells, slices, tree, pins and outline frozen |  |  | 24 cells added, 0 moved |  |  | yes |
+| Fix in metal: no cell added, base layers, M6, M7, pins and tree frozen |  |  |  | 0 added, 0 moved; 27 spares, 55 nets | 0 added, 0 moved; 27 spares, 55 nets | yes |
+| Slice utilization 52% +/- 1; die at most 15,900 um2 | 51.4%; 15,533 um2 |  |  |  |  | yes |
 | Top outline, channels, keep-out as at 1.125 GHz | | same | same | same | same | yes |
 | Same pins as release 1.1 (`make check-pins`) | 312 of 312 | 528 of 528 | 528 of 528 | 528 of 528 | 528 of 528 | yes |
 | SLVT at most 35% of cells (`make check-vt`) | 0% | 0% | 0% | 0% | 0% | yes |
 | IR drop: 2.0% slice, 1.0% top | 0.27% | 0.55% (estimate) | 0.55% | 0.55% | 0.55% | yes |
 | DRC and LVS | 0 / pass | 0 / pass | 0 / pass | 0 / pass | 0 / pass | yes |
 | Fixed lookup latency, at most 16 cycles; 124 results per frame | 14 cycles | 14, 124 | 14, 124 | 14, 124 | 14, 124 | yes |
-| Power on the workload | 26.26 mW | 141.28 mW with the slices | 141.30 mW | 141.28 mW | 141.30 mW | |
-| Cells placed, with spares | 15,044, 4 SRAMs | 8,925, 7 SRAMs | 8,949 | 8,925 | 8,949 | |
+| Power on the workload | 26.25 mW | 141.27 mW with the slices | 141.29 mW | 141.27 mW | 141.29 mW |  |
+| Cells placed, with spares | 15,169, 4 SRAMs | 8,834, 7 SRAMs | 8,858 | 8,834 | 8,858 |  |
 
-Both grades pass the testbench's twelve runs on the RTL and the netlists of
-every revision, with line coverage of 99 to 100% and mutant scores of 30/30
-and 19/20 in control logic for the slice (the one survivor proven
-unobservable at the top's ports, `runs/mutants.rst`) and 30/30 and 20/20 for
-every top. The fixed revisions' `apb` run also runs the write-error rule's
+Both grades pass the sign-off's twelve testbench runs on the RTL and the
+netlists of every revision, with line coverage of 99 to 100% and mutant
+scores of 30/30 and 20/20 in control logic on every level. `make bench`
+adds eight runs for line writes at any slot spacing, debug reads while the
+engine waits, cut `DBG_ADDR` writes, responses around a core reset and the
+idle count at a reset release; every revision passes all twenty on the RTL
+(each of the eight fails on release 1.3's RTL), and they were not run on
+netlists. The fixed revisions' `apb` run also runs the write-error rule's
 cases (`ro_write`), which fail on the RTL without the fix.
 
 ### Spare cells and the fix
 
 | Level | Groups | Spare cells | Reach |
 |---|---|---|---|
-| `alpm_slice` | 14 | 266 (2.0% of the logic at placement, 1.8% of the final cells) | 40 um |
+| `alpm_slice` | 13 (1.125 GHz), 14 (1.25 GHz) | 247 and 266 (1.7% and 1.8% of the final cells) | 40 um |
 | `alpm` (every revision) | 10 | 190 (2.4% and 2.3% of the logic at placement) | 150 um |
 
 `make check-spares` finds every planned group whole, and every logic cell
 within the reach, on every final layout of both grades
-(`runs/alpm/spares.rst`). The fix uses 27 spares at both grades, and taps
-synthesis' own decode of the APB setup phase at 1.25 GHz. Its nets whose
-pins lie more than 100 um apart are routed at double spacing, and its final
-step fails on any edge slower than 280 ps (`make metal-slew-fault` shows it
-failing). Every fixed top's mask change list names M2 to M5 and V1 to V4 as
+(`runs/alpm/spares.rst`). The fix uses 27 spares and 55 nets at both
+grades, and taps synthesis' own decode of the APB setup phase at 1.25 GHz.
+Within a group its strong NOR2 and NAND2 drive the nets that reach
+farthest, its nets whose pins lie more than 100 um apart are routed at
+double spacing, and its final step fails on any edge slower than 280 ps
+(slowest 163 to 178 ps; `make metal-slew-fault` shows it failing). Every fixed top's mask change list names M2 to M5 and V1 to V4 as
 changed, and every other layer, M1, V5, M6, V6 and M7 among them, as
 unchanged (`runs/alpm/metal_fix.rst`).
 
@@ -184,6 +202,14 @@ The limit is the Liberty's 320 ps, which every net meets.
 
 Closed:
 
+- Release 1.4: line writes land with their own slot's bubble at any slot
+  spacing, with the top spacing writes to one memory by 3, 6 or 9 cycles;
+  the debug read takes any cycle in which the engine makes no master
+  access; register accesses around both resets and the idle count at a
+  reset release are mended; the keep-out view holds the keep-out alone and
+  `make keepout-check` checks it. Each defect has a testbench run that
+  fails on release 1.3's RTL, and the lookup pipeline model lets slots come
+  in any cycle. All ten configurations give SIGNOFF PASS in the clean runs.
 - Release 1.3: area recovery at both grades and in all four revisions. The
   slice's hold repair uses delay cells at global route, with port hold
   budgets in both modes derived from the top (`make port-budgets`, checked
@@ -219,19 +245,26 @@ Closed:
 
 Open:
 
-- The 1.25 GHz slice's insertion meets release 1.1's 174.1 ps only on the
-  views' measure (162.2 ps), not on the sign-off's (177.2 ps), which counts
-  the clock port's driver.
-- Leakage is lower on every level by 0.01 to 0.25 uW only. How it splits
-  between the SRAMs and the standard cells was not read.
-- The top's scan chains are not stitched again: the top's scan-class hold
-  buffers rose from 78 to 142 (1.125 GHz) and from 53 to 84 (1.25 GHz).
+- The 1.25 GHz slice's insertion meets release 1.1's 174.1 ps on the
+  views' measure (159.6 ps) but not on the sign-off's (174.13 ps), which
+  counts the clock port's driver.
+- The 1.125 GHz top draws 131.655 mW, 0.15 mW above release 1.2's
+  131.501 mW (release 1.3's target), mostly from the slices' 0.03 mW each.
+  `make breakdown` and `make hold-spreads` were not run on release 1.4's
+  layouts, so the hold-buffer counts and the power split are release 1.3's.
+  How leakage splits between the SRAMs and the standard cells was not read.
+- The top's scan chains are not stitched again: in release 1.3 the top's
+  scan-class hold buffers rose from 78 to 142 (1.125 GHz) and from 53 to 84
+  (1.25 GHz).
 - The event counter's clock skew at 1.25 GHz was measured, not fixed, and
   SRAM clocks that arrive early were not tried. `make hold-spreads` reads
   the base top's flat timing only.
-- `make check-budgets` leaves 0.2 ps of margin on the 1.125 GHz slice's
-  `hz_conflict` budget on the rebuilt top. It passes, but a top that
-  delivers that signal earlier would fail it.
+- The 1.125 GHz flat hold is +0.8 ps at FF, on the L1 SRAM's write data
+  inside the slice (slice sign-off +4.7 ps). It passes, thinly.
+- `signoff run --release` gave SIGNOFF PASS on both slices and the base
+  tops of release 1.4 (working build, layouts equal to the clean runs'); it
+  was not run on the late-change and fixed tops, whose clean runs with
+  `--record` passed.
 - Crosstalk is not analyzed: the timing has no delta delays, and the
   router's noise cures are off. Integration gets the SPEF with coupling
   capacitance and the slew of the nets over the slices (above).
@@ -253,9 +286,10 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     make ci
 
-It runs the testbench's twenty runs, the sign-off's twelve with mutants at both levels, the slice flow
-through placement with its floorplan and equivalence checks, and the early
-constraint checks of both levels in both speed grades. Every other target
+It runs the testbench's twenty runs, the sign-off's twelve with mutants at
+both levels, the slice flow through placement with its floorplan and
+equivalence checks, and the early constraint checks of both levels in both
+speed grades. Every other target
 builds the grade that `GRADE` names (1125, the default, or 1250) in folders
 of its own (`build/alpm_slice`, `build/alpm`, `build/alpm_eco`,
 `build/alpm_metal`, `build/alpm_eco_metal`, and the same names with `_1250`
